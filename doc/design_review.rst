@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began
+(R1 to R9), and again once the interface specification had been written
+(S1 to S6). Every row is a fault shown with a concrete case. The plan was
+fixed in each case and no requirement was eased. A test marked planned does
+not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An entry for slot S is popped from an empty class head, and its read
+       and clear start in the cycle in which a requote of S reaches the slot
+       store. The requote's write wins the bank, so the read slips a cycle
+       and returns the requote, which its own queue word later sends again.
+       The first quote is never sent.
+     - high
+     - The pop read always wins its bank and is atomic with its pending
+       clear. A colliding entry write waits in a two-word write buffer for
+       that bank, and a pop of a slot with a buffered write takes the
+       youngest buffered word.
+     - ``model/mqa_slot_pipeline.m``, ``test=coalesce`` (planned)
+   * - R2
+     - With a registered ready at both ends of the dispatch port, a slice
+       learns of a free register six cycles after a pop, so one active port
+       sends about a third of an update a cycle. Without that wait, words in
+       flight are overwritten.
+     - high
+     - The dispatch port runs on credits (``disp_credit``), and the merger
+       holds a buffer for each slice as deep as the credit loop. Those flops
+       are counted beside the top's own cells.
+     - ``test=workload``, ``test=single_port`` (planned)
+   * - R3
+     - A stall in cycle T lowers the ready of the slice, but
+       ``entry{k}_ready`` falls at the pin only in T+2, so the entry taken in
+       T+1 has no register to go to.
+     - medium
+     - ``entry{k}_ready`` comes from a slice register with no register in
+       the top, and the entry register of the slice has a skid buffer for the
+       word still in the west port register (two words since S1).
+     - ``test=coalesce`` (planned)
+   * - R4
+     - At overload level 1 with stale class-0 heads and no egress credit, a
+       slice sheds every cycle while an over-limit session is rejected every
+       cycle, which makes two notices a cycle on a port without ready. A
+       class-full reject and a throttle reject of the next entry can also
+       meet.
+     - high
+     - Both rejects are made in the slot-store stage. A shed pops only in
+       a cycle whose notice slot is free, a waiting reject and a waiting shed
+       take the slot in turn, and a waiting reject holds the entry stage.
+     - ``test=shed``, ``model/mqa_slot_pipeline.m`` (planned)
+   * - R5
+     - ``rst_n`` held low for 10 us during an AHB write keeps
+       ``ahb_hreadyout`` low and lands the write after the reset. Or
+       ``hresetn`` clears the request and its data while the core still
+       sees the request, and the core writes a changing value into a limit.
+     - high
+     - Each reset is also synchronized into the other domain. While the core
+       is in reset, the AHB slave answers core-register accesses with ERROR
+       and withdraws its request. One four-phase handshake carries every
+       access, and its held registers have no reset.
+     - ``test=reset_core``, ``test=reset_fabric``, ``test=reset_both``
+       (planned)
+   * - R6
+     - The head and tail pointers of a class queue are gated on push and pop.
+       An ``rst_n`` alone, asserted while class 0 holds 17 words, never
+       reaches them, and the queue dispatches 17 stale words after the reset.
+     - medium
+     - A clock gate in front of a register bank with a reset value takes the
+       synchronous reset into its enable.
+     - ``test=reset_core``, the four-state simulation after reset (planned)
+   * - R7
+     - About ten credits are in flight when ``rst_n`` falls. Credits that
+       arrive during the reset are lost, or added to a reloaded full count,
+       so the matching engine overflows or egress never resumes.
+     - medium
+     - ``egress_link_up`` is low from the assertion of the reset until the
+       first cycle after it ends, and ``credit_return`` and
+       ``replay_request`` are ignored meanwhile. The credit count, the
+       sequence number and the ring restart from zero.
+     - ``test=reset_core`` (planned)
+   * - R8
+     - West pins were kept only out of the north strip, but the shorter
+       slices of the late-change outline move the north row down about
+       9 um, so pins in the upper part of the band face a slice, where the
+       top has only vertical M7. The band common to both outlines also held
+       too few M4 tracks for 908 pins.
+     - high
+     - The band grows to about 55 um (die about 420 x 280 um), the
+       late-change outline is derived now, and west and east pins are placed
+       only where both outlines have band, on M4 and M6.
+     - ``scripts/check_floorplan`` on both outlines (planned)
+   * - R9
+     - Class 2 holds word A in its head register and nothing in its macro.
+       Entry B is written to the macro in the cycle in which A is popped, and
+       the refill read returns the old contents, so a stale slot is
+       dispatched or a later word C overtakes B.
+     - medium
+     - The head register is refilled from the word written in the same cycle
+       whenever the macro holds no older word.
+     - ``model/mqa_slot_pipeline.m``, ``test=queue`` (planned)
+   * - S1
+     - The skid buffer of the entry stage held one word, so a stall of two
+       cycles or more lost an entry already accepted at the pin.
+     - high
+     - Two skid words, and ``entry{k}_ready`` high only while the slice
+       holds at most one entry word.
+     - ``test=coalesce`` (planned)
+   * - S2
+     - A shed notice carried the version of the queue word. After a
+       replacement it named a superseded version, and the newest quote was
+       dropped without a notice.
+     - high
+     - A shed reads the bank with its pending clear, like a dispatch and
+       including buffered writes, and the notice carries the newest version.
+     - ``test=shed``, ``model/mqa_slot_pipeline.m`` (planned)
+   * - S3
+     - The use of credits by resent words was not defined, so a replay could
+       overflow the buffer of the matching engine or hang egress.
+     - high
+     - Every egress word, new or resent, spends one credit, and the engine
+       returns one for every word it receives, discarded words included.
+     - ``test=replay``, ``model/mqa_messages.m`` (planned)
+   * - S4
+     - A global-route limit of two thirds on M7 leaves the free third
+       scattered, so the buses of the chip find no continuous track over the
+       block.
+     - medium
+     - A fixed third of the M7 tracks is blocked over the full height for
+       signals and supply landings, in both outlines, and left open in the
+       LEF.
+     - ``scripts/check_floorplan`` (planned)
+   * - S5
+     - An AHB write in the first ``hclk`` cycle after ``hresetn`` rises met
+       the slave still in its internal reset and was dropped with an OKAY
+       response.
+     - high
+     - The address-phase register has no reset and records the phase.
+       ``ahb_hreadyout`` stays low until the access is served after the
+       reset ends.
+     - ``test=reset_fabric`` (planned)
+   * - S6
+     - A replacement for a pending slot with another priority class left the
+       class of the slot undefined.
+     - medium
+     - The class of the first entry holds until dispatch or shed, for
+       queueing, shedding and the class field at egress. The class of a
+       replacement is ignored.
+     - ``test=coalesce``, ``model/mqa_slot_pipeline.m`` (planned)

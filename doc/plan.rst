@@ -1,0 +1,698 @@
+Cordoba-MQA plan
+================
+
+Cordoba-MQA admits mass-quote entries from the four member ports of the
+options exchange gateway, throttles each session, coalesces replacements of
+quotes that are still pending, and sends one sequenced update per core cycle
+to the matching engine. It is built in ASAP7 at 850 MHz as four identical
+hardened slices and a top level. Each slice (``mqa_slice``, instances
+``u_slice0`` to ``u_slice3``) serves one member port. It throttles the
+port's eight sessions, stores their quotes in a coalescing store and
+dispatches them by priority class. The top (``cordoba_mqa``) merges the four
+dispatch streams, stamps the global sequence number, drives the egress link,
+keeps the replay ring and holds the registers behind AHB-Lite.
+
+You find the ports and registers in :doc:`interface`. This plan gives the
+structure behind them and derives the sizes, and it follows the interface
+specification wherever the two differ.
+
+Units and cell plan
+-------------------
+
+The flop counts below follow from the word formats and the unit structure,
+with ``BUCKETS`` = 8. They are estimates until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 56 10
+
+   * - Level
+     - Unit
+     - Work
+     - Flops
+   * - slice
+     - entry stage
+     - entry register at the slice boundary and a skid buffer of two words
+     - 480
+   * - slice
+     - throttle
+     - window compare and charge for 8 sessions, ``BUCKETS`` bucket counters,
+       window totals and limits, stage register
+     - 1,670
+   * - slice
+     - slot store
+     - 1,024 pending bits, four 256x128 banks, bank arbitration, a two-word
+       write buffer for each bank, session versions
+     - 2,250
+   * - slice
+     - class queues
+     - four 128x64 two-port macros, each with a prefetched head register and
+       its pointers
+     - 350
+   * - slice
+     - dispatcher
+     - class choice, staleness and shedding, dispatch credits, bank read,
+       4:1 bank select and the dispatch register
+     - 370
+   * - slice
+     - notice unit
+     - one notice a cycle from throttle rejects, class-full rejects and sheds
+     - 200
+   * - slice
+     - configuration and events
+     - configuration port, event pulses, port registers
+     - 80
+   * - top
+     - west ports
+     - entry input registers and notice output registers beside the west edge
+     - 900
+   * - top
+     - merger
+     - a buffer for each slice, dispatch credits, round-robin pick, sequence
+       stamp
+     - 4,880
+   * - top
+     - egress
+     - egress register, link status, credit counter
+     - 330
+   * - top
+     - replay
+     - two 256x256 ring macros and the replay engine
+     - 60
+   * - top
+     - overload
+     - congestion count and overload level with hysteresis
+     - 90
+   * - top
+     - register block
+     - core side of the register crossing, core registers, event counters,
+       slice configuration
+     - 1,080
+   * - top
+     - AHB slave
+     - AHB-Lite on ``hclk``, ``ID`` and ``STATUS``, fabric side of the
+       crossing
+     - 110
+   * - top
+     - resets
+     - a synchronizer for each reset in each domain, a reset register beside
+       each slice
+     - 10
+
+A slice holds about 5,400 flops and the top about 7,460, of which 4,816 are
+the merger buffers. The cell plan puts each level next to its flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+   * - slice, each of four
+     - 21,000
+     - 5,400
+   * - top, own logic
+     - 13,000
+     - 2,640
+   * - top, merger buffers
+     - 7,000
+     - 4,820
+   * - whole design
+     - 104,000
+     - 29,060
+
+The merger buffers came in with the design review (R2) after the 97,000 cells
+of the requirements had been set, so the top is compared with 13,000 cells
+plus the buffers. Each buffer word is 172 flops and each of the 688 buffer
+bits also needs a 7:1 read multiplexer of about three cells, which gives the
+7,000. The design holds 34 macros besides.
+
+Pipeline and latency
+--------------------
+
+Cycle *n* ends at clock edge *n*. An entry that transfers at the west pins at
+edge 0 is sampled with ``egress_valid`` at the east pins at edge 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - west port
+     - entry transfers into the register beside the west edge
+   * - 1
+     - entry stage
+     - entry register at the slice boundary
+   * - 2
+     - throttle
+     - window total of the session compared and charged in one cycle
+   * - 3
+     - slot store
+     - pending bit read and set, bank written or the write buffered, queue
+       word written or bypassed into an empty class's head register
+   * - 4
+     - dispatcher
+     - class chosen from the head registers, shed or dispatch decided,
+       credit spent
+   * - 5
+     - slot store
+     - bank read and pending clear in the same cycle
+   * - 6
+     - dispatcher
+     - 4:1 bank select into the dispatch register at the slice boundary
+   * - 7
+     - merger
+     - word written into the slice's buffer, which is the top's register on
+       the dispatch port
+   * - 8
+     - merger
+     - word picked, sequence number stamped, egress register and ring written
+   * - 9
+     - egress
+     - ``egress_valid`` and the word at the east pins
+
+An uncontended entry therefore leaves after 9 cycles against the limit of
+13. The 4 cycles left are kept for register stages that timing may still
+need, for example on the long band wires. If you add a stage between the pop
+and the merger, or on the credit return to a slice, that credit loop grows by
+a cycle and every merger buffer needs one more word.
+
+Two one-cycle loops set the clock of the slice. The throttle reads, compares
+and charges the window total of a session in one cycle, so back-to-back
+entries of one session see each other. The value that leaves the window at
+the next rollover is prepared a cycle ahead, which keeps the loop to one
+session multiplexer, one 20-bit compare and one increment. The slot store
+reads and sets a pending bit in one cycle, and a clear by a pop in the same
+cycle is bypassed into that read. The pending bits are split by bank and
+placed beside their bank to keep this loop short.
+
+A pop, for dispatch or for a shed, reads the bank in the same cycle as it
+clears the pending bit, and the read always wins its bank. An entry write
+that meets it waits in the two-word write buffer of that bank, and a read of
+a slot with a buffered write takes the youngest buffered word. The entry
+stage stalls only when that buffer is full or a reject waits for the notice
+port. A head register is refilled from its macro, or from the word written in
+the same cycle when the macro holds no older word. A shed needs a free notice
+slot instead of a dispatch credit, and its notice carries the version read
+with the clear.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Ports
+     - Count
+     - Wrapper
+     - Use
+     - Power for IR
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - single
+     - 16
+     - ``mqa_bank_ram``
+     - coalescing banks, four a slice
+     - 3 mW
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - one write, one read
+     - 16
+     - ``mqa_queue_ram``
+     - class queues, four a slice
+     - 1.5 mW
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - single
+     - 2
+     - ``mqa_ring_ram``
+     - retention ring
+     - 6 mW
+
+The 34 macros cover 32,550 um², 28% of the die, and draw 84 mW in the IR
+analysis. Read data is registered and valid in the cycle after the read. A
+single-port macro is never read and written in the same cycle. A read of the
+two-port macro at the address written in the same cycle returns the old word,
+which is why a head register takes the written word directly. All signal
+pins are on the left edge on M4. The platform ships no usable model of these
+macros, so the project keeps its own behavioral models with the pins of the
+LEF.
+
+The Liberty views of all three macros are typical only. Timing derates them
+by 10% on top of the 5% OCV, and every figure that rests on them (macro
+timing, macro power and the IR drop) is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Domain
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - slices and the core logic of the top
+   * - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - 10 ns
+     - AHB-Lite slave and the fabric side of the register crossing
+
+Timing is closed at SS (0.63 V, 100 C) with 5% OCV and at FF for hold, with
+35 ps of setup and 8 ps of hold uncertainty. The mode ``func`` has
+``scan_en`` and ``scan_mode`` low. The mode ``shift`` has both high and both
+clocks from the tester at 10 ns, and ``scan_mode`` holds the synchronizer
+outputs inactive and opens every clock gate through its test enable.
+
+.. list-table:: Top port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Budget
+   * - ``entry{k}_valid``, ``entry{k}_data``
+     - west
+     - 470 ps input delay
+   * - ``entry{k}_ready``, ``notice{k}_*``
+     - west
+     - 530 ps output delay
+   * - ``egress_*``
+     - east
+     - 640 ps output delay
+   * - ``credit_return``, ``replay_*``
+     - east
+     - 590 ps input delay
+   * - ``ahb_*``
+     - north
+     - 1,250 ps input and output delay
+
+Budgets count from the mean clock arrival at the port registers. Every port
+is driven by ``BUFx2_ASAP7_75t_L`` and every output carries 4 fF. The slice
+port budgets are derived in :doc:`slice_budgets` and the shift budgets in
+:doc:`top_floorplan`.
+
+The clock root of ``clk`` sits in the middle of the band, where the clock
+pin comes down the channel from the north edge. The tree of the top feeds the
+four slice clock pins and the registers of the top, and each slice builds its
+own tree from its pin. Every slice port is registered on both sides, so the
+two trees only need to agree at those registers. The ``hclk`` tree serves the
+AHB slave alone.
+
+Every register bank with an enable is clock-gated through ``mqa_clock_gate``
+(ICGx1). A gate in front of a bank with a reset value takes the reset into its
+enable, so the bank is reset whether or not it was enabled.
+
+Chains never mix the two clocks. Each slice has 4 chains of about 1,350 flops,
+and the top has 3 chains of about 2,450 flops on ``clk`` and one of about 110
+on ``hclk``, 20 in all. The longest chain loads in about 25 us at 10 ns.
+
+Crossings
+^^^^^^^^^
+
+Only the reset copies and one register handshake cross between ``clk`` and
+``hclk``. The handshake is a four-phase request and acknowledge with an
+``mqa_sync`` in each direction, and it carries every core-register read and
+write. Its held address, data and write registers have no reset, so a reset
+on one side never changes what the other side may be sampling.
+
+Resets
+^^^^^^
+
+``rst_n`` and ``hresetn`` are asynchronous at the pins. Each passes a
+two-flop ``mqa_sync`` into its own domain and another into the other domain,
+and drives synchronous resets from there, so every flop can be an ASAP7 scan
+flop. The core reset reaches each slice through a register beside it.
+
+The minimum lengths in :doc:`interface` are set so that the handshake is idle
+when a reset ends. For the core reset, the slowest chain runs from the pin
+until the withdrawn request is seen back in the core. It is longest when the
+fabric domain takes its copy of the core reset after the slice reset
+register, and a copy taken at the pin only shortens it.
+
+.. list-table:: Core reset
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - core synchronizer, up to three ``clk`` edges
+     - 3.53 ns
+   * - slice reset register, one ``clk`` edge
+     - 1.18 ns
+   * - core reset into the fabric domain, up to three ``hclk`` edges
+     - 7.50 ns
+   * - AHB slave withdraws its request, one ``hclk`` edge
+     - 2.50 ns
+   * - withdrawal into the core domain, up to three ``clk`` edges
+     - 3.53 ns
+   * - total
+     - 18.23 ns, 15.5 ``clk`` cycles
+
+``rst_n`` must therefore stay low for 16 ``clk`` cycles. For the fabric
+reset, the request register is cleared and the core must drop its
+acknowledge before the slave leaves reset. A core-register access already
+taken by the core ends in about six ``clk`` cycles, before the cleared
+request arrives, so it does not lengthen the chain.
+
+.. list-table:: Fabric reset
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - fabric synchronizer, up to three ``hclk`` edges, request cleared
+     - 7.50 ns
+   * - cleared request into the core domain, up to three ``clk`` edges
+     - 3.53 ns
+   * - core drops its acknowledge, one ``clk`` edge
+     - 1.18 ns
+   * - acknowledge into the fabric domain, up to three ``hclk`` edges
+     - 7.50 ns
+   * - total
+     - 19.70 ns, 7.9 ``hclk`` cycles
+
+``hresetn`` must therefore stay low for 8 ``hclk`` cycles.
+
+The address-phase register of the AHB slave has no reset and captures
+whenever ``ahb_hready`` is high. An access in the first ``hclk`` cycle after
+``hresetn`` rises is therefore recorded while the internal reset is still
+active, and ``ahb_hreadyout`` is held low until it is served.
+
+A slice leaves reset up to two cycles after the core logic of the top,
+because of the register beside it and its own reset register. A
+``disp_credit`` pulse that reaches a slice still in reset is lost, and a
+slice without credits never dispatches. The merger must start its grant of
+seven credits only once the slices are out of reset.
+
+Sizes and margins
+-----------------
+
+Entry skid buffer
+^^^^^^^^^^^^^^^^^
+
+``entry{k}_ready`` comes from a slice register with no register in the top,
+while the west port register sits between the pin and the slice. A word
+accepted at the pin reaches the slice one cycle later, and ready falls one
+cycle after the slice decides. Take a slice that holds one word and stalls
+from then on. Ready stays high for the next cycle, since the slice holds at
+most one word, so the pin can transfer in that cycle and in the cycle before,
+and both words arrive after the stall has begun. The slice then holds three
+words, in its entry register and two skid words. Because ready is high only
+while the slice holds at most one word, a third skid word would never fill,
+and one entry per cycle passes when nothing stalls.
+
+Dispatch credits and merger buffers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A slice pops for dispatch only while it holds a credit, and the merger
+returns the credit when it takes the word from the slice's buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where the credit or its word is
+   * - 4
+     - dispatcher pops and spends the credit
+   * - 5
+     - bank read
+   * - 6
+     - dispatch register in the slice
+   * - 7
+     - buffer of the slice in the merger
+   * - 8
+     - merger takes the word and sends the credit back
+   * - 9
+     - ``disp_credit`` register in the top
+   * - 10
+     - ``disp_credit`` register in the slice
+   * - 11
+     - credit counter of the dispatcher, ready to spend again
+
+A credit is away for 7 cycles, so one slice alone needs 7 credits to pop one
+word a cycle. When egress stops, every credited word lands in the buffer, so
+each buffer is 7 words deep and the merger grants 7 credits after reset. The
+four buffers hold 4 x 7 x 172 = 4,816 flops.
+
+Egress credits
+^^^^^^^^^^^^^^
+
+Take an engine that raises ``credit_return`` *d* cycles after the cycle in
+which it sees ``egress_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where the credit or its word is
+   * - 8
+     - merger picks the word and spends the credit
+   * - 9
+     - egress register at the east pins
+   * - 9 + *d*
+     - ``credit_return`` at the pin
+   * - 10 + *d*
+     - ``credit_return`` input register
+   * - 11 + *d*
+     - credit counter, ready to spend again
+
+A credit is away for *d* + 3 cycles, so *d* + 3 credits sustain one word a
+cycle. The interface specification asks the engine for *d* + 8, which leaves
+five cycles for stages that timing may add on the egress and credit paths.
+Resent words spend credits in the same loop. The 8-bit count stops at 255, so
+an engine with *d* up to 247 is served at full rate.
+
+Retention ring
+^^^^^^^^^^^^^^
+
+The ring keeps the last 512 egress words of 256 bits, 131,072 bits, which
+fills exactly two ``fakeram7_256x256``. The word with sequence number *n* is
+kept in macro *n*\ [0] at address *n*\ [8:1]. Consecutive words fall in
+opposite macros, so the read of the last resent word and the write of the
+next new word can share a cycle without a read and a write on one macro. No
+new word is written during a replay, and the first read of a replay waits
+until the words already on their way to egress have been written. Every word
+that the engine has not yet credited back holds a credit, so at most 255 are
+in flight, and the ring holds them twice over.
+
+Throttle and pending bits
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each of the 8 sessions has ``BUCKETS`` counters of 16 bits, a 20-bit window
+total, a 20-bit limit and the 16-bit count of its oldest bucket, prepared for
+the next rollover. The timer, ``BUCKET_CYCLES``, the current bucket index
+and a rollover flag serve all sessions. A total of 20 bits holds 12
+saturated buckets (786,420).
+
+.. list-table:: Throttle state in flops
+   :header-rows: 1
+
+   * - ``BUCKETS``
+     - Bucket counters
+     - Totals, limits, oldest counts
+     - Timer and control
+     - Total
+   * - 4
+     - 512
+     - 448
+     - 35
+     - 995
+   * - 8
+     - 1,024
+     - 448
+     - 36
+     - 1,508
+   * - 12
+     - 1,536
+     - 448
+     - 37
+     - 2,021
+
+Each bucket adds 128 flops to a slice and, with its clock gates and its inputs
+to the bucket multiplexers, roughly 270 cells. Over the accepted range of 4 to
+12, ``BUCKETS`` therefore moves a slice by about 1,100 cells either way from
+8. Count the cells at the first synthesis and set ``BUCKETS`` to the value
+that comes nearest to 21,000 cells a slice. If the count is still off at the
+end of the range, the planned size is corrected, and no logic is added or
+removed to meet it.
+
+A slice has 8 sessions of 128 handles, so it has 1,024 slots and 1,024
+pending bits, 4,096 in the design. The bits are split by bank into four groups
+of 256, each beside its bank, so the read-and-set loop of a bank decodes 256
+bits and never the whole vector.
+
+Slice outline
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content of a slice
+     - Area (um²)
+   * - four banks, 4 x 16.72 x 84.0 um
+     - 5,618
+   * - four queue macros, 4 x 8.36 x 33.6 um
+     - 1,124
+   * - about 5,400 scan flops at 0.36 um² (SDFHx1)
+     - 1,970
+   * - about 15,600 other cells at 0.09 um² on average
+     - 1,400
+   * - taps
+     - 80
+   * - total
+     - 10,190
+
+At 52% utilization (cells, taps and macros over the core) this needs about
+19,600 um². The banks are 84 um tall and leave a strip of 26 um along the
+band for the entry, throttle and dispatch logic, which makes the slice about
+178 x 110 um.
+
+Top outline
+^^^^^^^^^^^
+
+The slices stand in two rows of two, north row R0 and south row MX, so the
+ports of every slice face the band between the rows. The width takes two
+slices, the channel and the east column, 2 x 178 + 12 + 45 = 413 um, and the
+height takes two slices and the band, 2 x 110 + 55 = 275 um. With the core
+margins the die is 420 x 280 um, which is 1.5:1.
+
+The east column is 45 um wide, since a ring macro is 33.25 um wide and its
+pins need 11.75 um of logic in front of them. The two ring macros stand above
+and below the band with their pins facing west, so the height of the band at
+the east edge stays free for the egress register and the east pins.
+
+The channel between the slices of a row is at most 12 um. It brings the
+AHB, scan, clock and reset pins, 139 signals, from the north edge down to the
+band, and 12 um holds 250 vertical M5 tracks and 333 M3 tracks.
+
+The band is sized by the pins, not by its cells (about 20,000 in all, some
+4,000 um² against more than 20,000 um² of band). Its height follows from the
+late-change outline below.
+
+Late-change outline
+^^^^^^^^^^^^^^^^^^^
+
+The drop-copy recorder takes a strip of 6% of the height along the whole
+north edge, 16.8 um of the 280 um. All four slices are copies of one hardened
+block, so both rows take the new slice outline. With the same content at 56%
+instead of 52%, the slice height shrinks by 52/56, from 110 to 102.1 um. The
+RTL stays unchanged, and the new netlist is proved equivalent to the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base outline
+     - Late-change outline
+   * - die
+     - 420 x 280 um
+     - 420 x 263.2 um
+   * - slice
+     - 178 x 110 um at 52%
+     - 178 x 102.1 um at 56%
+   * - south row
+     - y = 2.5 to 112.5 um
+     - y = 2.5 to 104.6 um
+   * - band
+     - y = 112.5 to 167.5 um (55 um)
+     - y = 104.6 to 158.6 um (54 um)
+   * - north row
+     - y = 167.5 to 277.5 um
+     - y = 158.6 to 260.7 um
+
+The exact edges are set in :doc:`top_floorplan`. AHB, scan, clock and reset
+pins move down with the north edge and keep their order.
+
+West and east pins
+^^^^^^^^^^^^^^^^^^
+
+Over a slice the top routes only on vertical M7, so a west or east pin must
+sit beside the band. West and east pins also keep their exact positions in
+the late change, so they are placed only where both outlines have band, from
+y = 112.5 to 158.6 um (46.1 um). That range holds 960 M4 tracks and 720 M6
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Share of the 1,680 tracks
+   * - west
+     - 4 x (1 + 160 + 1 + 1 + 64) = 908
+     - 54%
+   * - east
+     - 1 + 256 + 1 + 1 + 1 + 16 = 276
+     - 16%
+
+On M4 alone the west pins would take 43.6 um, 95% of the range, so they are
+spread over M4 and M6. The band of 55 um is what keeps the common range this
+wide, since the late change moves the lower edge of the north row down by
+8.9 um.
+
+M7 reservation
+^^^^^^^^^^^^^^
+
+The chip keeps a third of the M7 tracks over the block for its own buses, and
+those tracks must be continuous. A fixed third of the M7 tracks is therefore
+blocked over the full height for signals and supply landings, in both
+outlines, and the abstract leaves them open. M7 runs vertically at a pitch of
+64 nm, so the 420 um width has 6,562 tracks, of which 2,187 are kept for the
+chip. Over a slice, which is 178 um wide, the top keeps 1,854 of 2,781 tracks
+for itself.
+
+IR drop budget
+^^^^^^^^^^^^^^
+
+A cell in a slice sees the drop of the top's grid at the slice supply pins
+plus the drop of the slice's own grid, so the 3% limit is divided between
+them. The top takes 2.0% because its grid carries the current of the whole
+block from the bumps, and a slice takes 1.0%. At the 0.7 V of the typical
+corner these are 14 mV and 7 mV.
+
+Power plan
+----------
+
+A slice has its own grid on M1 to M6 and its supply pins on M6. The top runs
+M8 and M9 straps over the whole die and drops through via stacks to the slice
+M6 pins and to its own band and column cells. The via stacks avoid the
+reserved M7 tracks. VDD and VSS bumps each stand on a 50 um grid, offset by
+25 um from each other, which is about 47 bumps a rail over the die. Each bump
+is modeled as source points on the M9 straps under its 16 um pad.
+
+The macros draw 84 mW in the IR analysis, 120 mA at 0.7 V or about 2.6 mA a
+bump. The logic power comes from the sustained workload run on the final
+netlist, with clock gating active, and is not estimated here. Cells are LVT
+by default, and SLVT is used only where timing needs it, for at most 32% of
+the cells, because of the card's leakage budget.
+
+Verification
+------------
+
+The message-level ordering and replay rules and the slot-store pipeline are
+model-checked in Murphi before their RTL is written (:doc:`models`), and
+every counterexample becomes a bench test. A self-checking top-level
+testbench with a SystemVerilog reference model is written from the interface
+specification by someone other than the RTL author, and tests the slices
+where they stand. Its runs are chosen by plusargs (``test=workload``,
+``test=latency``, ``test=single_port``, ``test=throttle``, ``test=coalesce``,
+``test=queue``, ``test=shed``, ``test=replay``, ``test=registers``,
+``test=reset_core``, ``test=reset_fabric``, ``test=reset_both``). The
+workload run measures the throughput and gives the activity for power, and
+the latency run measures the uncontended latency. Scan shift through every
+chain, a four-state simulation after reset, flat timing across the hierarchy
+and the floorplan check complete the project's own checks. The runs, the
+rules they cover and what is not covered are listed in :doc:`verification`.
+
+Status
+------
+
+The RTL is not frozen. RTL freeze has not been declared, so coverage is not
+yet part of the checks on every landing, and the outline has not yet joined
+the locked sign-off limits.
