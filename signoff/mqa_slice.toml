@@ -1,0 +1,48 @@
+# Slice partition sign-off
+include = "signoff/mqa_slice.limits.toml"
+design = "designs/mqa_slice.json"
+
+[files]
+synth = "build/mqa_slice/synth/mqa_slice.v"
+def = "build/mqa_slice/orfs/results/asap7/mqa_slice/base/6_final.def"
+gds = "build/mqa_slice/orfs/results/asap7/mqa_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mqa_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mqa_slice_shift.sdc"]
+
+# Slice port budgets, derived in the slice budget document
+[[timing.port]]
+name = "entry_ready"
+modes = ["func"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
