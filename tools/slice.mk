@@ -1,0 +1,104 @@
+# Slice flow with gatesyn, laypnr and eqcheck
+
+SLICE_BUILD    ?= build/flow_slice
+SLICE_THREADS  ?= 4
+SLICE_CONFIG   := flow/mqa_slice/config.mk
+SLICE_FLOW_SDC := constraints/mqa_slice_flow.sdc
+ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+LAYPNR         ?= /usr/local/bin/laypnr
+
+# Keep the including Makefile's default goal
+SLICE_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+# RTL of the slice, macro models aside
+SLICE_RTL = $(filter-out rtl/macros/%,$(shell jq -r '.files[]' designs/mqa_slice.json))
+
+# Slow corner libraries, LVT first, memories last
+SLICE_VT_TAGS  = LVT RVT
+SLICE_LIB_DIR  = $(ASAP7_DIR)/lib/NLDM
+SLICE_SLOW_LIBS = $(foreach vt,$(SLICE_VT_TAGS),\
+  $(SLICE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(SLICE_LIB_DIR)/fakeram_256x128.lib $(SLICE_LIB_DIR)/fakeregfile_128x64.lib
+SLICE_LEFS = $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+
+# Synthesis
+SLICE_SYNTH := $(SLICE_BUILD)/synth
+SLICE_NETLIST := $(SLICE_SYNTH)/mqa_slice.v
+
+$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_FLOW_SDC) tools/synth_slice.tcl
+	rm -rf $(SLICE_SYNTH) && mkdir -p $(SLICE_SYNTH)
+	SYNTH_DIR=$(SLICE_SYNTH) SYNTH_THREADS=$(SLICE_THREADS) SLICE_RTL="$(SLICE_RTL)" SLICE_SDC=$(SLICE_FLOW_SDC) \
+	SYNTH_LIBS="$(SLICE_SLOW_LIBS)" SYNTH_LEFS="$(SLICE_LEFS)" TECH_LEF=$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	SDC_HELPER_DIR=/opt/signoff gatesyn tools/synth_slice.tcl > $(SLICE_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(SLICE_SYNTH)/synth.log; exit 1; }
+	grep "^Note: \[FLOW-04[06]\]" $(SLICE_SYNTH)/synth.log
+
+.PHONY: slice-synth
+slice-synth: $(SLICE_NETLIST)
+
+# Layout through placement
+SLICE_WORK    := $(abspath $(SLICE_BUILD)/orfs)
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/mqa_slice/base
+SLICE_LOGS    := $(SLICE_WORK)/logs/asap7/mqa_slice/base
+SLICE_ORFS = $(MAKE) -C $(SLICE_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(SLICE_WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(SLICE_THREADS) SLICE_NETLIST=$(abspath $(SLICE_NETLIST))
+
+.PHONY: slice-place
+slice-place: $(SLICE_NETLIST)
+	mkdir -p $(SLICE_WORK)
+	$(SLICE_ORFS) clean_synth clean_floorplan clean_place
+	$(SLICE_ORFS) place
+
+# Placement checks
+.PHONY: slice-place-check
+slice-place-check:
+	RESULTS_DIR=$(SLICE_RESULTS) SLOW_LIBS="$(SLICE_SLOW_LIBS)" SDC_FILE=$(abspath $(SLICE_FLOW_SDC)) PLATFORM_DIR=$(ASAP7_DIR) \
+	$(LAYPNR) -threads $(SLICE_THREADS) -exit flow/mqa_slice/check_place.tcl 2>&1 | tee $(SLICE_BUILD)/check_place.log
+	! grep -E "\[WARNING STA-[0-9]+\].*not found" $(SLICE_BUILD)/check_place.log
+	grep -q "^PLACE CHECK PASS" $(SLICE_BUILD)/check_place.log
+
+# Picture of the placed slice
+.PHONY: slice-image
+slice-image:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ASAP7_DIR) CELL_LEFS="$(SLICE_LEFS)" PLACED_DEF=$(SLICE_RESULTS)/3_place.def \
+	IMAGE=$(abspath $(SLICE_BUILD))/slice_place.png openroad -threads $(SLICE_THREADS) -exit flow/mqa_slice/image.tcl
+
+# Model of the LVT kit cells for simulators other than sign-off's
+# The platform ships Verilog for its RVT cells only, and the LVT cells behave alike, so a run-time copy takes their names.
+SLICE_LVT_MODEL := $(SLICE_BUILD)/cells/asap7_seq_lvt.v
+
+$(SLICE_LVT_MODEL):
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $@
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses inputs reached through a link and inputs in its own folder, so it runs in the real build folder with its inputs one level down.
+SLICE_EQ = $(realpath $(dir $(SLICE_BUILD)))/$(notdir $(SLICE_BUILD))/eq
+SLICE_EQ_LIBS = $(subst $(eval) ,$(comma) ,$(foreach lib,$(SLICE_SLOW_LIBS),'$(lib)'))
+comma := ,
+
+.PHONY: slice-eq
+slice-eq:
+	rm -rf $(SLICE_EQ) && mkdir -p $(SLICE_EQ)/in
+	gatesyn ref --top mqa_slice $(foreach lib,$(SLICE_SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(SLICE_EQ)/in/ref.v --findings $(SLICE_EQ)/in/findings.txt $(SLICE_RTL)
+	RESULTS_DIR=$(SLICE_RESULTS) EQ_NETLIST=$(SLICE_EQ)/in/net.v $(LAYPNR) -exit tools/eq_netlist.tcl
+	cp -r $(SLICE_SYNTH)/stages $(SLICE_EQ)/in/stages
+	sed "s|LIBERTY_FILES|$(SLICE_EQ_LIBS)|" tools/eq_slice.yaml > $(SLICE_EQ)/job.yaml
+	cd $(SLICE_EQ) && eqcheck --config job.yaml
+
+# Flow check for every landing
+.PHONY: slice-ci
+slice-ci:
+	$(MAKE) -f tools/slice.mk slice-synth
+	$(MAKE) -f tools/slice.mk slice-place
+	$(MAKE) -f tools/slice.mk slice-place-check
+	$(MAKE) -f tools/slice.mk slice-eq
+
+.DEFAULT_GOAL := $(SLICE_SAVED_GOAL)
