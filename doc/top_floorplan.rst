@@ -1,0 +1,536 @@
+Top-level floorplan
+===================
+
+The top level (``cordoba_mqa``) places four hardened copies of ``mqa_slice``
+in two rows of two and runs a horizontal band of its own logic between the
+rows. Data enters at the west edge, is registered there, and runs east along
+the band to the west end of each slice's band-facing edge. The four dispatch
+buses leave from the east end of the same edges and run east along the band to
+the merger. The merger's east end, the egress register and the two ring
+macros sit in a column at the east edge, where egress leaves at the band's
+height. AHB-Lite, scan, clock and reset pins enter at the north edge and come
+down the channel between the two north slices to the register block and the
+clock root in the band.
+
+The north row is placed R0 and the south row MX, so every slice faces the band
+with the edge that carries its ports. Slices route on M1 to M6 and have their
+supply pins on M6. Over a slice the top therefore has only M7, which runs
+vertically, and M8 and M9, which carry power alone. The late-change outline
+is derived now and built from the same scripts as the base.
+
+Outline and placement grid
+--------------------------
+
+All coordinates are in micrometres from the lower-left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Late change
+   * - Die
+     - 420.000 x 280.000
+     - 420.000 x 263.200
+   * - Core
+     - (0.864, 1.080) to (419.094, 278.910)
+     - (0.864, 1.080) to (419.094, 261.900)
+   * - Rows of the core
+     - 1,029
+     - 966
+   * - Slice outline
+     - 178.200 x 110.160
+     - 178.200 x 102.600
+
+The site is 0.054 x 0.270 um. Slices are placed on a grid of 0.432 um in x,
+the least common multiple of the site width and the M5 pitch (0.048 um), so
+that both the rows and the slice's M5 pins fall on the top's grid. The core
+starts at 0.864 um (two grid steps) in x and at 1.080 um (four rows) in y. The
+slice is 3,300 sites wide (178.200 um), and the base slice is 408 rows high
+(110.160 um). A ring macro must also have its M4 pins on the top's
+M4 tracks (0.012 um plus a multiple of 0.048 um). The floorplan script moves
+each ring macro away from the band by whole rows until that holds.
+
+Slices and band
+---------------
+
+The slice rows stand against the south and north edges of the core, and the
+band takes all rows between them. The west slices stand at the core's west
+edge. The east slices stand on the first grid point at least 10.8 um beyond
+the west slices, which leaves a channel of 11.016 um, below the 12 um limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Base origin
+     - Late-change origin
+   * - ``u_slice0``
+     - north-west
+     - R0
+     - (0.864, 168.750)
+     - (0.864, 159.300)
+   * - ``u_slice1``
+     - north-east
+     - R0
+     - (190.080, 168.750)
+     - (190.080, 159.300)
+   * - ``u_slice2``
+     - south-west
+     - MX
+     - (0.864, 1.080)
+     - (0.864, 1.080)
+   * - ``u_slice3``
+     - south-east
+     - MX
+     - (190.080, 1.080)
+     - (190.080, 1.080)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Base
+     - Late change
+   * - Band (y)
+     - 111.240 to 168.750 (57.510 um, 213 rows)
+     - 103.680 to 159.300 (55.620 um, 206 rows)
+   * - Channels (x)
+     - 179.064 to 190.080
+     - 179.064 to 190.080
+   * - East column (x)
+     - 368.280 to 420.000
+     - 368.280 to 420.000
+
+The band height is set by wires, not by cells. The top's own logic, merger
+buffers included, takes about 3,250 um2 after its first synthesis, and the
+band and the east column offer about 26,900 um2 of free rows (25,300 in the
+late-change outline). At the x of the channel, about 960 signals cross the band from
+west to east: the two west slices' dispatch buses (348), the entries and
+notices of the two east slices (454) and the configuration and event buses.
+The band holds 2,096 tracks on M4 and M6 in the base outline (1,198 and 898),
+or 1,572 after the global router's 25% reserve, so the crossing takes about
+60% of them. The late-change band still holds 1,520.
+
+The channels carry the north pins' wires and the supply only. They hold a
+placement blockage, and the tap script drops every row piece narrower than
+12 um, so no row is left in them.
+
+Ring macros
+^^^^^^^^^^^
+
+The two ``fakeram7_256x256`` macros sit flush with the east edge of the core
+at x = 385.830, one above and one below the band, with their pin edge (west)
+toward the column's logic. The macro whose instance name sorts first is the
+north one. The strip of 17.55 um between the east slices and the macros keeps
+its rows (13.55 um after the 2 um halos) for the ring's read and write logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Base origin
+     - Late-change origin
+   * - north
+     - R0
+     - (385.830, 172.800)
+     - (385.830, 162.000)
+   * - south
+     - MX
+     - (385.830, 24.840)
+     - (385.830, 16.200)
+
+Pins
+----
+
+West and east pins must sit beside the band in both outlines, because over a
+slice the top has only vertical M7. The band common to both outlines runs from
+y = 111.240 (the top of the base south row) to y = 159.300 (the bottom of the
+late-change north row). Pins are placed 1.080 um inside it, from y = 112.320
+to 158.220 (45.9 um), on the same tracks in both outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Layers
+     - Range
+   * - west, north to south
+     - for k = 0 to 3: ``entry{k}_valid``, ``entry{k}_data[0..159]``,
+       ``entry{k}_ready``, ``notice{k}_valid``, ``notice{k}_data[0..63]``
+     - 908
+     - M4 and M6 in turn
+     - y 112.320 to 158.220
+   * - east, north to south
+     - ``egress_valid``, ``egress_data[0..255]``, ``egress_link_up``,
+       ``credit_return``, ``replay_request``, ``replay_start[0..15]``
+     - 276
+     - M4 and M6 in turn
+     - y 112.320 to 158.220
+   * - north, west to east
+     - ``scan_en``, ``scan_mode``, ``scan_in[0..19]``, AHB inputs, ``hclk``,
+       ``hresetn``, ``clk``, ``rst_n``, AHB outputs, ``scan_out[0..19]``
+     - 139
+     - M5
+     - x 180.144 to 189.000
+   * - south
+     - none
+     - 0
+     -
+     -
+
+The 45.9 um range holds 956 M4 tracks and 717 M6 tracks. The 908 west pins
+take 454 of each, so the pins on one layer stand 0.101 um apart on average.
+That keeps at least two M4 tracks or one M6 track between neighbours. The
+ports of ``u_slice0`` and ``u_slice1`` take the upper half of the range and
+those of ``u_slice2`` and ``u_slice3`` the lower half. The north pins lie inside the channel between the
+north slices, 1.080 um clear of each slice, where 184 M5 tracks take 139 pins.
+
+In the late-change outline the north pins keep their x positions and order
+and move down with the north edge.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Position
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.540
+     - on the rows
+   * - M5
+     - vertical
+     - 0.120
+     - 5.4
+     - from the core's edge
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - from the core's edge
+   * - M7
+     - vertical
+     - 0.544
+     - 9.6
+     - VDD at x = 5.0 + 9.6k, VSS at x = 7.8 + 9.6k
+   * - M8
+     - horizontal
+     - 1.6
+     - 10
+     - VDD at y = 5 + 10k, VSS at y = 10 + 10k, die edge to die edge
+   * - M9
+     - vertical
+     - 1.6
+     - 10
+     - VSS at x = 5 + 10k, VDD at x = 10k, die edge to die edge
+
+The M7 straps sit in the free part of each reserved period (see below), about
+1.5 um clear of the reserved group on either side. The slices join the grid
+through vias from their M6 supply pins to the M7 straps, and the ring macros
+through vias from their M4 supply pins to the M5 straps. The vias between M6
+and M7 have a cut pitch of 0.078 um and those between M8 and M9 one of
+0.114 um, since the default via arrays break the rule deck's cut spacing on
+those layers. The platform gives M8 and M9 no resistance, so the flow sets
+8.4e-3 and 8.9e-3 on them before its final drop analysis.
+
+VDD bumps stand at (10 + 50i, 15 + 50j) and VSS bumps at (35 + 50i, 40 + 50j),
+so each supply has a 50 um grid and the two grids are 25 um apart in x and y.
+Each 16 um pad has an M9 strap of its own supply under its centre line. A bump is modelled as four feed points on that strap, 2 um and 6 um
+above and below the pad's centre. Only pads that lie wholly on the die count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - VDD bumps
+     - VSS bumps
+     - Feed points
+     - File
+   * - base
+     - 54
+     - 40
+     - 376
+     - ``flow/cordoba_mqa/power_sources_base.toml``
+   * - late change
+     - 45
+     - 40
+     - 340
+     - ``flow/cordoba_mqa/power_sources_late.toml``
+
+Both files are written by ``flow/cordoba_mqa/bump_sources.py`` (for example
+``python3 flow/cordoba_mqa/bump_sources.py 420 263.2 late``). You give one of
+them to the sign-off configuration of its outline as a second entry of
+``include``. The static drop limit of the top's grid is 2.0% of the supply, and
+the slices keep 1.0% of the 3% budget.
+
+Reserved M7 tracks
+------------------
+
+The chip keeps a third of the M7 tracks over the block for its own buses.
+M7 tracks lie at x = 0.016 + 0.064t, 6,563 of them across the die. In every
+period of 150 tracks (9.6 um) the first 50 are reserved, which makes 44 groups
+and 2,200 tracks (33.5%). Each group is blocked over the full height of the
+die, from x = 9.6k to 9.6k + 3.168, for signals and supply alike. The groups
+depend only on the die width, so they are the same in both outlines. The
+global router also holds back 34% of the remaining M7 capacity, so its plan
+leaves a third free where a blockage covers only part of a routing cell.
+
+When the top's abstract is written for chip integration, its M7 obstruction
+must leave these groups open.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+   * - ``mqa_slice``
+     - M1 to M6 (the flow's layers M2 to M6)
+     - up to M6, pins on M6
+   * - ``cordoba_mqa``
+     - M2 to M7, M7 only over a slice
+     - M1 to M9, M8 and M9 for supply alone
+
+Late-change outline
+-------------------
+
+The drop-copy recorder takes 6% of the block height (16.8 um) along the whole
+north edge, so the die becomes 420 x 263.2 um. The core keeps its south
+edge and loses 63 rows. The RTL is unchanged, and the late-change netlist
+must be proved equivalent to the base.
+
+The slices are reshaped to 178.200 x 102.600 um (380 rows). A slice at 52%
+in the base outline holds cells, taps and macros of 0.52 times its base core.
+If the slice's core is inset by up to 1.080 um at the top and the bottom, its
+core shrinks from 108.000 to 100.440 um in height, and its utilization rises
+to 52% x 108.000 / 100.440 = 55.9%, within the 56% limit. One row fewer
+(102.330 um) would give 56.1%. Without an inset the figure is 55.8%.
+
+The band then runs from y = 103.680 to 159.300. West and east pins keep their
+exact positions, which lie in the common band, and the north pins move down
+with the north edge. The ring macros keep their x and their orientation and
+move with the band to y = 162.000 and 16.200.
+
+Constraints
+-----------
+
+The constraints are in ps and fF. ``constraints/cordoba_mqa.sdc`` holds the
+functional mode (``func``), ``constraints/cordoba_mqa_shift.sdc`` the scan
+shift (``shift``), and ``constraints/cordoba_mqa_flow.sdc`` the layout flow. The
+flow file is the functional mode with ``scan_en`` left free, so that the layout
+flow also repairs hold on the shift paths. It holds ``scan_mode`` low, because
+that pin is static during a test and reaches outputs through the reset and
+link logic. The functional file holds ``scan_en`` low as well and then reads
+the flow file.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty, setup and hold
+   * - ``clk``
+     - 1,176 ps
+     - 10,000 ps from the tester
+     - 35 ps and 8 ps
+   * - ``hclk``
+     - 2,500 ps, asynchronous to ``clk``
+     - 10,000 ps from the tester
+     - 35 ps and 8 ps
+
+Every port delay counts from the mean clock arrival at the registers. Every
+input is driven by ``BUFx2_ASAP7_75t_L`` and every output carries 4 fF. Cells
+and nets carry a 5% derate early and late, and the ring macro, which has a
+typical view only, carries 10%. Figures that rest on it are estimates.
+
+.. list-table:: Functional budgets (ps, minimum 0 throughout)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``entry{k}_valid``, ``entry{k}_data``
+     - ``clk``
+     - 470
+     -
+   * - ``entry{k}_ready``, ``notice{k}_valid``, ``notice{k}_data``
+     - ``clk``
+     -
+     - 530
+   * - ``egress_valid``, ``egress_data``, ``egress_link_up``
+     - ``clk``
+     -
+     - 640
+   * - ``credit_return``, ``replay_request``, ``replay_start``
+     - ``clk``
+     - 590
+     -
+   * - AHB-Lite (``ahb_*``)
+     - ``hclk``
+     - 1,250
+     - 1,250
+   * - ``scan_en``, ``scan_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``clk``
+     - 470
+     - 530
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``hclk``
+     - 1,250
+     - 1,250
+
+In scan shift every data port has 2,500 ps of input or output delay, a
+quarter of the tester period. The AHB ports and chain 19 are timed against
+``hclk`` and all other ports against ``clk``. ``scan_en`` and ``scan_mode`` are
+held at 1 there.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+
+   * - Paths
+     - ``func``
+     - ``shift``
+     - Reason
+   * - from ``rst_n`` and ``hresetn``
+     - at most 1,176 ps, no hold
+     - at most 10,000 ps, no hold
+     - Both resets are asynchronous at the pins and only enter two-flop
+       synchronizers in each domain.
+   * - ``clk`` to ``hclk``
+     - at most 2,500 ps, no hold
+     - at most 10,000 ps, no hold
+     - Every path ends on a synchronizer or on a register that the
+       synchronized handshake holds still.
+   * - ``hclk`` to ``clk``
+     - at most 1,176 ps, no hold
+     - at most 10,000 ps, no hold
+     - As above.
+
+Each bound is no longer than the period of its destination clock, and each
+leaves out clock latency. The slices are timed at the top by their Liberty
+views.
+
+Running the flow and the check
+------------------------------
+
+The top's make targets stand in ``tools/top.mk``, which also names the
+synthesis and layout programs. Run them from the project's root.
+``TOP_OUTLINE`` is ``base`` or ``late``, and ``SLICE_LEF`` and ``SLICE_LIB``
+name the slice's LEF and slow Liberty view of the same outline (by default in
+``build/flow_slice/views`` for the base and ``build/flow_slice/views_late`` for
+the late change).
+
+.. code-block:: sh
+
+   make -f tools/top.mk top-place TOP_OUTLINE=late   # synthesis, floorplan, grid, pins, global placement
+   make -f tools/top.mk top-check TOP_OUTLINE=late   # floorplan and scan check of the placed layout
+   make -f tools/top.mk top-report top-image         # placed timing, and a picture in build/flow_top/
+   make -f tools/top.mk top-check-bad                # the check must fail on tests/cases/north_strip_pin.sed
+
+The check is ``scripts/check_floorplan.py``. It runs in OpenROAD's Python on
+a DEF and a flow configuration, for the top or a slice, and prints one line a
+section. It fails when a section fails, when a section is missing, or when it
+cannot read the layout, a LEF or the configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Top level
+     - Slice
+   * - settings
+     - routing layers up to M7, die as configured
+     - routing layers up to M6, die as configured
+   * - utilization
+     - reported only
+     - cells, taps and macros over the core, 52 to 56%
+   * - macros
+     - 4 slices and 2 ring macros (34 with the slices' 8 each)
+     - 4 ``fakeram_256x128`` and 4 ``fakeregfile_128x64``
+   * - orientation
+     - north row R0, south row MX, ring macros alike and in the east column
+     - not judged
+   * - channels
+     - at most 12 um, no rows or macros inside
+     - not judged
+   * - pin sides
+     - as in the pin table
+     - every pin on the south (band) edge
+   * - pin band
+     - west and east pins inside the common band, which lies inside this
+       outline's band, and north pins inside the channel
+     - not judged
+   * - scan chains
+     - 20 chains, each from ``scan_in[i]`` to ``scan_out[i]`` through scan
+       flops, buffers and the slices
+     - 4 chains
+   * - routing layers
+     - no signal pin or wire above M7, and only supply nets on M8 and M9
+     - nothing above M6
+   * - M7 share
+     - the fixed groups, a third or more of the tracks, over the full height,
+       no supply strap on them, and the router's reserve
+     - not judged
+
+Results on a stand-in slice
+---------------------------
+
+The flow was run through global placement at 4 threads on both outlines, with
+the top's RTL and a stand-in slice abstract, since the slice's own abstract did
+not exist yet. The stand-in has the planned size in each outline, the slice
+ports on its south edge, M6 supply straps, and fixed port timing (120 ps setup
+on inputs, 150 ps clock to output). Paths inside the slices are therefore
+absent, clocks are ideal, and every figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Late change
+   * - Top netlist
+     - 15,580 cells, 7,272 registers
+     - 15,580 cells, 7,272 registers
+   * - Floorplan check
+     - 9 of 10 sections pass
+     - 9 of 10 sections pass
+   * - Worst setup slack after global placement
+     - +23.6 ps
+     - +88.3 ps
+   * - Worst hold slack, before hold repair
+     - -20.5 ps
+     - -20.2 ps
+   * - Global placement overflow
+     - 0.100
+     - 0.099
+
+The scan chain section fails in both outlines. The 16 slice chains pass
+through the stand-in from ``scan_in`` to ``scan_out``, but the top's own chains
+16 to 19 are not stitched yet, because the top has no scan insertion step so
+far. The hold misses are the entry inputs, whose minimum input delay of 0 ps
+meets the west registers with no cell between, and they are left for the hold
+repair after the clock tree.
+
+On the slice flow's placed base layout the same check passed all 10 sections,
+with four chains of 1,383 to 1,384 scan flops.
+
+The check failed as intended on the base layout with ``entry0_valid`` moved
+into the north strip (``tests/cases/north_strip_pin.sed``), where the pin band
+section reported the pin at y = 270.000. Clock tree, routing, drop analysis
+and sign-off were not run.

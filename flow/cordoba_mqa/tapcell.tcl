@@ -1,0 +1,5 @@
+# Taps and end caps
+
+# Row pieces narrower than 12 um are dropped, so that the channels between slices keep no rows and no end caps.
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y) -row_min_width 12
