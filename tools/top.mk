@@ -1,0 +1,78 @@
+# Top-level synthesis and placement
+
+# Keep the including Makefile's default goal
+TOP_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+TOP_OUTLINE ?= base
+TOP_THREADS ?= 4
+TOP_BUILD   ?= build/flow_top
+TOP_SYNTH   := $(TOP_BUILD)/synth_$(TOP_OUTLINE)
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/cordoba_mqa/$(TOP_OUTLINE)
+TOP_CONFIG  := flow/cordoba_mqa/$(if $(filter late,$(TOP_OUTLINE)),config_late.mk,config.mk)
+TOP_RTL     ?= $(filter-out rtl/macros/%,$(shell jq -r ".files[]" design.json))
+TOP_SDC     := constraints/cordoba_mqa_flow.sdc
+TOP_PLACED  := $(TOP_RESULTS)/3_3_place_gp.def
+
+LAYPNR  ?= /usr/local/bin/laypnr
+ASAP7   := $(FLOW_HOME)/platforms/asap7
+
+# Slice views of the same outline
+TOP_SLICE_VIEWS ?= build/flow_slice/views$(if $(filter late,$(TOP_OUTLINE)),_late)
+SLICE_LEF       ?= $(TOP_SLICE_VIEWS)/mqa_slice.lef
+SLICE_LIB       ?= $(TOP_SLICE_VIEWS)/mqa_slice_slow.lib
+
+# Slow corner first, since the first library sets the units, then the macros
+TOP_LIBS := $(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
+            $(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
+            $(SLICE_LIB) $(ASAP7)/lib/NLDM/fakeram7_256x256.lib
+TOP_LEFS := $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(SLICE_LEF) $(ASAP7)/lef/fakeram7_256x256.lef
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
+           OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) \
+           SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH)/cordoba_mqa.v) \
+           SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB))
+
+.PHONY: top-synth top-place top-report top-image top-check top-check-bad
+
+top-synth: $(TOP_SYNTH)/cordoba_mqa.v
+
+$(TOP_SYNTH)/cordoba_mqa.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(SLICE_LEF) tools/synth_top.tcl
+	@mkdir -p $(TOP_SYNTH)
+	@echo "top: synthesis of the $(TOP_OUTLINE) outline, log in $(TOP_SYNTH)/synth.log"
+	SYNTH_DIR=$(TOP_SYNTH) SYNTH_THREADS=$(TOP_THREADS) SYNTH_LIBS="$(TOP_LIBS)" \
+	TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(TOP_LEFS)" \
+	TOP_RTL="$(TOP_RTL)" SDC_HELPER_DIR=/opt/signoff TOP_SDC=$(TOP_SDC) \
+	gatesyn tools/synth_top.tcl > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	grep "^Note: \[FLOW-04[06]\]" $(TOP_SYNTH)/synth.log
+
+top-place: $(TOP_PLACED)
+
+TOP_HOOKS := $(addprefix flow/cordoba_mqa/,config.mk floorplan.tcl pins.tcl tapcell.tcl pdn.tcl fastroute.tcl write_placed_def.tcl)
+
+$(TOP_PLACED): $(TOP_SYNTH)/cordoba_mqa.v $(TOP_CONFIG) $(TOP_HOOKS)
+	@echo "top: floorplan and global placement of the $(TOP_OUTLINE) outline"
+	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/3_3_place_gp.odb
+
+top-report: $(TOP_PLACED)
+	@echo "top: timing of the placed $(TOP_OUTLINE) outline"
+	RESULTS_DIR=$(TOP_RESULTS) TOP_SDC=$(TOP_SDC) TOP_LIBS="$(TOP_LIBS)" PLATFORM_DIR=$(ASAP7) \
+	$(LAYPNR) -exit flow/cordoba_mqa/report_placed.tcl | tee $(TOP_RESULTS)/placed_timing.rpt
+
+top-image: $(TOP_PLACED)
+	QT_QPA_PLATFORM=offscreen LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" DEF=$(TOP_PLACED) \
+	IMAGE=$(TOP_BUILD)/top_place$(if $(filter late,$(TOP_OUTLINE)),_late).png \
+	openroad -no_init -exit flow/cordoba_mqa/save_image.tcl
+
+top-check: $(TOP_PLACED)
+	openroad -python scripts/check_floorplan.py $(TOP_PLACED) $(TOP_CONFIG) SLICE_LEF=$(abspath $(SLICE_LEF))
+
+# The check must fail on a layout with one west pin in the north strip
+top-check-bad: $(TOP_PLACED)
+	sed -f tests/cases/north_strip_pin.sed $(TOP_PLACED) > $(TOP_BUILD)/north_strip_pin.def
+	! openroad -python scripts/check_floorplan.py $(TOP_BUILD)/north_strip_pin.def $(TOP_CONFIG) \
+	  SLICE_LEF=$(abspath $(SLICE_LEF)) > $(TOP_BUILD)/north_strip_pin.log 2>&1
+	grep "pin band: FAIL.*entry0_valid at y 270" $(TOP_BUILD)/north_strip_pin.log
+
+.DEFAULT_GOAL := $(TOP_SAVED_GOAL)
