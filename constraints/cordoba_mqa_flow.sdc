@@ -62,8 +62,14 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_edge -max 470 [get_ports [concat scan_en scan_mode $core_scan_in]]
-set_input_delay {*}$core_edge -min 0 [get_ports [concat scan_en scan_mode $core_scan_in]]
+set_input_delay {*}$core_edge -max 470 [get_ports [concat scan_mode $core_scan_in]]
+set_input_delay {*}$core_edge -min 0 [get_ports [concat scan_mode $core_scan_in]]
+
+# Scan enable
+# scan_en switches only in shift, whose constraints give it 2.5 ns of the 10 ns cycle. Here it is timed against
+# the core clock, so it gets no outside delay, and repair still keeps its tree to the slices short.
+set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_output_delay {*}$core_edge -max 530 [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
 

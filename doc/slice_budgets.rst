@@ -104,7 +104,79 @@ left free at 550 ps. You get one layout that meets both modes this way,
 because repair then sees the shift paths for hold, and the ``scan_en`` tree
 is built for the core clock.
 
-In the placed slice (slow corner, ideal clock) ``entry_ready`` has 209 ps of
-slack, the worst other output 269 ps and the worst input (``scan_en`` to a
-scan enable pin) 159 ps. These figures rest on the typical-only memory views
-and are estimates.
+Outline
+-------
+
+The slice holds four banks (5,618 um2) and four queue macros (1,124 um2).
+With ``BUCKETS`` at 12, synthesis gives 19,789 cells, of which 6,051 are
+registers, and the placed slice has cells, taps and macros of 10,629 um2. A
+trial clock tree and hold repair at both corners added 572 um2, which is
+15% of the cell area and 5.4% of the whole. A final layout at 52% therefore
+needs a core of about 21,500 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Late change
+   * - Die
+     - 191.700 x 116.910 um (3,550 sites, 433 rows)
+     - 191.700 x 108.270 um (401 rows)
+   * - Core
+     - 189.540 x 114.750 um (21,750 um2)
+     - 189.540 x 106.110 um (20,112 um2)
+   * - Utilization after placement
+     - 48.9%
+     - 52.9%
+   * - Utilization after the trial tree
+     - 51.5%
+     - 55.6%
+
+The core is inset by 1.080 um on every side. The banks stand against the
+north edge of the core, on the 2.16 um grid, and leave a strip of 29.16 um
+(20.52 um in the late change) along the port edge for the entry, throttle
+and dispatch logic. The
+late-change slice keeps the width, so that its pins keep their places, and
+loses 32 rows. Its utilization stays within 56% by 0.4 points, so it must not
+lose another row.
+
+Views for the top
+-----------------
+
+The top is placed on an abstract and three timing views of the placed slice,
+one set for each outline (``build/flow_slice/views`` and
+``build/flow_slice/views_late``). The abstract has the slice's pins on its
+south edge on M5, its supply pins on M6, and every layer that the slice uses
+blocked over the whole slice. The timing views are written from the layout
+constraints without their ``set_driving_cell`` lines, because the model
+would otherwise add the clock port's driver to every arc. Each corner is
+written in a session of its own, since a session with several corners gives
+the slow clock-to-output at every corner. The views rest on estimated wires
+and ideal clocks until the routed slice replaces them.
+
+In the placed slice (slow corner, ideal clock) every path meets its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Base
+     - Late change
+   * - ``entry_ready``
+     - 190
+     - 194
+   * - worst other output (``disp_data[28]``)
+     - 293
+     - 310
+   * - worst input (``scan_en`` to a scan enable pin)
+     - 214
+     - 143
+   * - worst path inside
+     - 101
+     - 89
+   * - worst hold, before hold repair
+     - 13
+     - 10
+
+These figures rest on the typical-only memory views and are estimates.

@@ -30,24 +30,24 @@ All coordinates are in micrometres from the lower-left corner of the die.
      - Base
      - Late change
    * - Die
-     - 420.000 x 280.000
-     - 420.000 x 263.200
+     - 440.000 x 293.500
+     - 440.000 x 275.890
    * - Core
-     - (0.864, 1.080) to (419.094, 278.910)
-     - (0.864, 1.080) to (419.094, 261.900)
+     - (0.864, 1.080) to (439.074, 292.410)
+     - (0.864, 1.080) to (439.074, 274.590)
    * - Rows of the core
-     - 1,029
-     - 966
+     - 1,079
+     - 1,013
    * - Slice outline
-     - 178.200 x 110.160
-     - 178.200 x 102.600
+     - 191.700 x 116.910
+     - 191.700 x 108.270
 
 The site is 0.054 x 0.270 um. Slices are placed on a grid of 0.432 um in x,
 the least common multiple of the site width and the M5 pitch (0.048 um), so
 that both the rows and the slice's M5 pins fall on the top's grid. The core
-starts at 0.864 um (two grid steps) in x and at 1.080 um (four rows) in y. The
-slice is 3,300 sites wide (178.200 um), and the base slice is 408 rows high
-(110.160 um). A ring macro must also have its M4 pins on the top's
+starts at 0.864 um (two grid steps) in x and at 1.080 um (four rows) in y,
+and it is 8,115 sites wide. The slice is 3,550 sites wide (191.700 um), and
+the base slice is 433 rows high (116.910 um). A ring macro must also have its M4 pins on the top's
 M4 tracks (0.012 um plus a multiple of 0.048 um). The floorplan script moves
 each ring macro away from the band by whole rows until that holds.
 
@@ -57,7 +57,10 @@ Slices and band
 The slice rows stand against the south and north edges of the core, and the
 band takes all rows between them. The west slices stand at the core's west
 edge. The east slices stand on the first grid point at least 10.8 um beyond
-the west slices, which leaves a channel of 11.016 um, below the 12 um limit.
+the west slices, which leaves a channel of 10.908 um, below the 12 um limit.
+The die is two slices, the channel and an east column of 44.828 um wide
+(440 um), and two slices and a band of 57.510 um high with the core margins
+(293.5 um), which is 1.5:1.
 
 .. list-table::
    :header-rows: 1
@@ -70,13 +73,13 @@ the west slices, which leaves a channel of 11.016 um, below the 12 um limit.
    * - ``u_slice0``
      - north-west
      - R0
-     - (0.864, 168.750)
-     - (0.864, 159.300)
+     - (0.864, 175.500)
+     - (0.864, 166.320)
    * - ``u_slice1``
      - north-east
      - R0
-     - (190.080, 168.750)
-     - (190.080, 159.300)
+     - (203.472, 175.500)
+     - (203.472, 166.320)
    * - ``u_slice2``
      - south-west
      - MX
@@ -85,8 +88,8 @@ the west slices, which leaves a channel of 11.016 um, below the 12 um limit.
    * - ``u_slice3``
      - south-east
      - MX
-     - (190.080, 1.080)
-     - (190.080, 1.080)
+     - (203.472, 1.080)
+     - (203.472, 1.080)
 
 .. list-table::
    :header-rows: 1
@@ -95,24 +98,25 @@ the west slices, which leaves a channel of 11.016 um, below the 12 um limit.
      - Base
      - Late change
    * - Band (y)
-     - 111.240 to 168.750 (57.510 um, 213 rows)
-     - 103.680 to 159.300 (55.620 um, 206 rows)
+     - 117.990 to 175.500 (57.510 um, 213 rows)
+     - 109.350 to 166.320 (56.970 um, 211 rows)
    * - Channels (x)
-     - 179.064 to 190.080
-     - 179.064 to 190.080
+     - 192.564 to 203.472
+     - 192.564 to 203.472
    * - East column (x)
-     - 368.280 to 420.000
-     - 368.280 to 420.000
+     - 395.172 to 440.000
+     - 395.172 to 440.000
 
 The band height is set by wires, not by cells. The top's own logic, merger
-buffers included, takes about 3,250 um2 after its first synthesis, and the
-band and the east column offer about 26,900 um2 of free rows (25,300 in the
-late-change outline). At the x of the channel, about 960 signals cross the band from
-west to east: the two west slices' dispatch buses (348), the entries and
-notices of the two east slices (454) and the configuration and event buses.
-The band holds 2,096 tracks on M4 and M6 in the base outline (1,198 and 898),
-or 1,572 after the global router's 25% reserve, so the crossing takes about
-60% of them. The late-change band still holds 1,520.
+buffers included, takes about 3,500 um2 after global placement and its
+repair (15,628 cells), and the band and the east column offer about
+29,900 um2 of free rows (28,900 in the late-change outline). At the x of the
+channel, about 960 signals cross the band from west to east: the two west
+slices' dispatch buses (348), the entries and notices of the two east slices
+(454) and the configuration and event buses. The band holds 2,097 tracks on
+M4 and M6 in the base outline (1,199 and 898), or 1,572 after the global
+router's 25% reserve, so the crossing takes about 60% of them. The
+late-change band still holds 1,557.
 
 The channels carry the north pins' wires and the supply only. They hold a
 placement blockage, and the tap script drops every row piece narrower than
@@ -122,10 +126,11 @@ Ring macros
 ^^^^^^^^^^^
 
 The two ``fakeram7_256x256`` macros sit flush with the east edge of the core
-at x = 385.830, one above and one below the band, with their pin edge (west)
+at x = 405.810, one above and one below the band, with their pin edge (west)
 toward the column's logic. The macro whose instance name sorts first is the
-north one. The strip of 17.55 um between the east slices and the macros keeps
-its rows (13.55 um after the 2 um halos) for the ring's read and write logic.
+north one. The strip of 10.638 um between the east slices and the macros
+keeps its rows (6.638 um after the 2 um halos) for the ring's read and write
+logic. Most of that logic stands in the band, in front of the macros' pins.
 
 .. list-table::
    :header-rows: 1
@@ -136,21 +141,21 @@ its rows (13.55 um after the 2 um halos) for the ring's read and write logic.
      - Late-change origin
    * - north
      - R0
-     - (385.830, 172.800)
-     - (385.830, 162.000)
+     - (405.810, 179.280)
+     - (405.810, 168.480)
    * - south
      - MX
-     - (385.830, 24.840)
-     - (385.830, 16.200)
+     - (405.810, 31.320)
+     - (405.810, 22.680)
 
 Pins
 ----
 
 West and east pins must sit beside the band in both outlines, because over a
 slice the top has only vertical M7. The band common to both outlines runs from
-y = 111.240 (the top of the base south row) to y = 159.300 (the bottom of the
-late-change north row). Pins are placed 1.080 um inside it, from y = 112.320
-to 158.220 (45.9 um), on the same tracks in both outlines.
+y = 117.990 (the top of the base south row) to y = 166.320 (the bottom of the
+late-change north row). Pins are placed 1.080 um inside it, from y = 119.070
+to 165.240 (46.17 um), on the same tracks in both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -165,31 +170,31 @@ to 158.220 (45.9 um), on the same tracks in both outlines.
        ``entry{k}_ready``, ``notice{k}_valid``, ``notice{k}_data[0..63]``
      - 908
      - M4 and M6 in turn
-     - y 112.320 to 158.220
+     - y 119.070 to 165.240
    * - east, north to south
      - ``egress_valid``, ``egress_data[0..255]``, ``egress_link_up``,
        ``credit_return``, ``replay_request``, ``replay_start[0..15]``
      - 276
      - M4 and M6 in turn
-     - y 112.320 to 158.220
+     - y 119.070 to 165.240
    * - north, west to east
      - ``scan_en``, ``scan_mode``, ``scan_in[0..19]``, AHB inputs, ``hclk``,
        ``hresetn``, ``clk``, ``rst_n``, AHB outputs, ``scan_out[0..19]``
      - 139
      - M5
-     - x 180.144 to 189.000
+     - x 193.644 to 202.392
    * - south
      - none
      - 0
      -
      -
 
-The 45.9 um range holds 956 M4 tracks and 717 M6 tracks. The 908 west pins
-take 454 of each, so the pins on one layer stand 0.101 um apart on average.
+The 46.17 um range holds 962 M4 tracks and 721 M6 tracks. The 908 west pins
+take 454 of each, so the pins on one layer stand 0.102 um apart on average.
 That keeps at least two M4 tracks or one M6 track between neighbours. The
 ports of ``u_slice0`` and ``u_slice1`` take the upper half of the range and
 those of ``u_slice2`` and ``u_slice3`` the lower half. The north pins lie inside the channel between the
-north slices, 1.080 um clear of each slice, where 184 M5 tracks take 139 pins.
+north slices, 1.080 um clear of each slice, where 183 M5 tracks take 139 pins.
 
 In the late-change outline the north pins keep their x positions and order
 and move down with the north edge.
@@ -264,13 +269,13 @@ above and below the pad's centre. Only pads that lie wholly on the die count.
      - 376
      - ``flow/cordoba_mqa/power_sources_base.toml``
    * - late change
-     - 45
+     - 54
      - 40
-     - 340
+     - 376
      - ``flow/cordoba_mqa/power_sources_late.toml``
 
 Both files are written by ``flow/cordoba_mqa/bump_sources.py`` (for example
-``python3 flow/cordoba_mqa/bump_sources.py 420 263.2 late``). You give one of
+``python3 flow/cordoba_mqa/bump_sources.py 440 275.89 late``). You give one of
 them to the sign-off configuration of its outline as a second entry of
 ``include``. The static drop limit of the top's grid is 2.0% of the supply, and
 the slices keep 1.0% of the 3% budget.
@@ -279,9 +284,9 @@ Reserved M7 tracks
 ------------------
 
 The chip keeps a third of the M7 tracks over the block for its own buses.
-M7 tracks lie at x = 0.016 + 0.064t, 6,563 of them across the die. In every
-period of 150 tracks (9.6 um) the first 50 are reserved, which makes 44 groups
-and 2,200 tracks (33.5%). Each group is blocked over the full height of the
+M7 tracks lie at x = 0.016 + 0.064t, 6,875 of them across the die. In every
+period of 150 tracks (9.6 um) the first 50 are reserved, which makes 46 groups
+and 2,300 tracks (33.5%). Each group is blocked over the full height of the
 die, from x = 9.6k to 9.6k + 3.168, for signals and supply alike. The groups
 depend only on the die width, so they are the same in both outlines. The
 global router also holds back 34% of the remaining M7 capacity, so its plan
@@ -309,22 +314,74 @@ Routing layers
 Late-change outline
 -------------------
 
-The drop-copy recorder takes 6% of the block height (16.8 um) along the whole
-north edge, so the die becomes 420 x 263.2 um. The core keeps its south
-edge and loses 63 rows. The RTL is unchanged, and the late-change netlist
+The drop-copy recorder takes 6% of the block height (17.61 um) along the
+whole north edge, so the die becomes 440 x 275.89 um. The core keeps its south
+edge and loses 66 rows. The RTL is unchanged, and the late-change netlist
 must be proved equivalent to the base.
 
-The slices are reshaped to 178.200 x 102.600 um (380 rows). A slice at 52%
-in the base outline holds cells, taps and macros of 0.52 times its base core.
-If the slice's core is inset by up to 1.080 um at the top and the bottom, its
-core shrinks from 108.000 to 100.440 um in height, and its utilization rises
-to 52% x 108.000 / 100.440 = 55.9%, within the 56% limit. One row fewer
-(102.330 um) would give 56.1%. Without an inset the figure is 55.8%.
+The slices keep their width and are reshaped to 191.700 x 108.270 um
+(401 rows), so that the band keeps 56.970 um. The slice's own layout gives
+the utilization of both outlines (cells, taps and macros over the core).
 
-The band then runs from y = 103.680 to 159.300. West and east pins keep their
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Core (um2)
+     - Placed
+     - After a trial clock tree and hold repair
+   * - base, 191.700 x 116.910
+     - 21,750
+     - 10,629 um2, 48.9%
+     - 11,201 um2, 51.5%
+   * - late change, 191.700 x 108.270
+     - 20,112
+     - 10,633 um2, 52.9%
+     - 11,192 um2, 55.6%
+
+The trial used the flow's stock clock tree and hold repair at both corners,
+which added 5,383 hold buffers, mostly on the scan shift paths. The tree
+will be rebuilt with the project's own settings, so both figures are
+estimates. One row fewer in the late-change slice would give 55.9%, and two
+rows fewer 56.1%, which is over the limit.
+
+The band then runs from y = 109.350 to 166.320. West and east pins keep their
 exact positions, which lie in the common band, and the north pins move down
 with the north edge. The ring macros keep their x and their orientation and
-move with the band to y = 162.000 and 16.200.
+move with the band to y = 168.480 and 22.680.
+
+Scan
+----
+
+The slices' 16 chains pass through the top unbroken, since the RTL connects
+``scan_in[4k]`` to ``scan_in[4k+3]`` to the chain inputs of ``u_slice``\ k
+and its chain outputs to ``scan_out[4k]`` to ``scan_out[4k+3]``. The top's
+own flops form chains 16 to 19. The flow swaps every ``DFFHQN`` of the top
+for the ``SDFH`` of the same drive after the floorplan, and stitches the
+chains by location after global placement. Both steps are the slice's own
+scripts (``flow/mqa_slice/scan_swap.tcl`` and
+``flow/mqa_slice/scan_stitch.tcl``), which take the chains of each clock
+from ``MQA_SCAN_CHAINS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 16, 17, 18
+     - ``clk``
+     - 2,391 to 2,392 each
+   * - 19
+     - ``hclk``
+     - 99
+
+The stitch finds each flop's clock port through clock gates and buffers, so
+a chain never mixes the two clocks. The flops of a clock are split into
+vertical strips of equal count, and each chain runs away from the north pins
+in the west half of its strip and back in the east half. A chain never ends
+on a synchronizer's first stage. Each chain gets a buffer at each end, and
+the tie cells that the RTL leaves on ``scan_out[19:16]`` are removed.
 
 Constraints
 -----------
@@ -438,7 +495,8 @@ the late change).
 
 .. code-block:: sh
 
-   make -f tools/top.mk top-place TOP_OUTLINE=late   # synthesis, floorplan, grid, pins, global placement
+   make -f tools/slice.mk slice-views slice-views-late   # slice abstracts and timing views of both outlines
+   make -f tools/top.mk top-place TOP_OUTLINE=late   # synthesis, floorplan, grid, pins, scan, global placement
    make -f tools/top.mk top-check TOP_OUTLINE=late   # floorplan and scan check of the placed layout
    make -f tools/top.mk top-report top-image         # placed timing, and a picture in build/flow_top/
    make -f tools/top.mk top-check-bad                # the check must fail on tests/cases/north_strip_pin.sed
@@ -459,7 +517,9 @@ cannot read the layout, a LEF or the configuration.
      - routing layers up to M6, die as configured
    * - utilization
      - reported only
-     - cells, taps and macros over the core, 52 to 56%
+     - cells, taps and macros over the core, 52 to 56% in a layout with its
+       clock tree, and 48.1 to 53.8% before it (the tree and hold repair
+       add 4 to 8%)
    * - macros
      - 4 slices and 2 ring macros (34 with the slices' 8 each)
      - 4 ``fakeram_256x128`` and 4 ``fakeregfile_128x64``
@@ -478,8 +538,9 @@ cannot read the layout, a LEF or the configuration.
      - not judged
    * - scan chains
      - 20 chains, each from ``scan_in[i]`` to ``scan_out[i]`` through scan
-       flops, buffers and the slices
-     - 4 chains
+       flops, buffers and the slices, on one clock, and not ending on a
+       synchronizer's first stage
+     - 4 chains, alike
    * - routing layers
      - no signal pin or wire above M7, and only supply nets on M8 and M9
      - nothing above M6
@@ -488,15 +549,13 @@ cannot read the layout, a LEF or the configuration.
        no supply strap on them, and the router's reserve
      - not judged
 
-Results on a stand-in slice
+Results on the placed slice
 ---------------------------
 
-The flow was run through global placement at 4 threads on both outlines, with
-the top's RTL and a stand-in slice abstract, since the slice's own abstract did
-not exist yet. The stand-in has the planned size in each outline, the slice
-ports on its south edge, M6 supply straps, and fixed port timing (120 ps setup
-on inputs, 150 ps clock to output). Paths inside the slices are therefore
-absent, clocks are ideal, and every figure below is an estimate.
+The flow was run through global placement at 4 threads on both outlines, on
+the abstract and slow timing view of the placed slice of the same outline.
+Clocks are ideal, the slice view rests on estimated wires and on the
+typical-only memory views, and every figure below is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -505,32 +564,41 @@ absent, clocks are ideal, and every figure below is an estimate.
      - Base
      - Late change
    * - Top netlist
-     - 15,580 cells, 7,272 registers
-     - 15,580 cells, 7,272 registers
+     - 15,729 cells, 7,274 registers
+     - 15,694 cells, 7,274 registers
    * - Floorplan check
-     - 9 of 10 sections pass
-     - 9 of 10 sections pass
-   * - Worst setup slack after global placement
-     - +23.6 ps
-     - +88.3 ps
+     - 10 of 10 sections pass
+     - 10 of 10 sections pass
+   * - Worst setup slack after global placement (slow corner)
+     - +50.9 ps
+     - -46.9 ps
+   * - Total negative setup slack
+     - 0
+     - -122.3 ps
    * - Worst hold slack, before hold repair
-     - -20.5 ps
-     - -20.2 ps
+     - +19.7 ps
+     - +18.8 ps
    * - Global placement overflow
      - 0.100
-     - 0.099
+     - 0.100
 
-The scan chain section fails in both outlines. The 16 slice chains pass
-through the stand-in from ``scan_in`` to ``scan_out``, but the top's own chains
-16 to 19 are not stitched yet, because the top has no scan insertion step so
-far. The hold misses are the entry inputs, whose minimum input delay of 0 ps
-meets the west registers with no cell between, and they are left for the hold
-repair after the clock tree.
-
-On the slice flow's placed base layout the same check passed all 10 sections,
-with four chains of 1,383 to 1,384 scan flops.
+The netlists differ because synthesis reads the slice view of its own
+outline. In both outlines the worst paths run from the ``scan_en`` pin to the
+slices' ``scan_en`` pins, through five to seven buffers. The flow gives
+``scan_en`` the 470 ps functional budget at the pin, the top's wire down the
+channel and along the band takes 250 to 270 ps, and the slice view asks for
+361 ps inside the base slice and 441 ps inside the shorter late-change slice.
+The late-change outline misses by up to 46.9 ps there, which is less than 5%
+of the period. The path exists only in the flow's constraints, since
+``scan_en`` is held low in ``func`` and the shift clock is 10 ns. The next
+worst paths are the overload level (+53.0 ps in the base) and the replay
+block's refusal count (+6.3 ps in the late change), whose path runs from the
+merger's sequence number through the 16-bit distance to the ring, the ring
+test and the 16-bit increment of ``u_replay.refused_count`` in one cycle.
 
 The check failed as intended on the base layout with ``entry0_valid`` moved
 into the north strip (``tests/cases/north_strip_pin.sed``), where the pin band
-section reported the pin at y = 270.000. Clock tree, routing, drop analysis
-and sign-off were not run.
+section reported the pin at y = 285.000. Clock tree, routing, drop analysis
+and sign-off were not run. The early sign-off run on the placed base top
+passed its 5 groups (lock, placement, constrained, exceptions, sdc) with the
+verdict SIGNOFF PARTIAL, which is the best an early run gives.

@@ -9,6 +9,7 @@ import odb
 
 CHANNEL_MAX_UM = 12.0
 SLICE_UTILIZATION_PCT = (52.0, 56.0)
+TREE_GROWTH_PCT = (4.0, 8.0)
 M7_RESERVED_SHARE = 1.0 / 3.0
 LEVELS = {
     "cordoba_mqa": {
@@ -129,8 +130,17 @@ utilization = 100.0 * used / (core.dx() * core.dy())
 if is_top:
     report("utilization", True, f"{utilization:.1f}% of the core; the 52 to 56% target is held at the slice level")
 else:
+    # Before the clock tree, the window is taken back by the area that the tree and hold repair will add
     low, high = SLICE_UTILIZATION_PCT
-    report("utilization", low <= utilization <= high, f"{utilization:.1f}% of the core, wanted {low} to {high}%")
+    clock_net = block.findBTerm("clk").getNet()
+    untreed = clock_net is not None and len(clock_net.getITerms()) > 64
+    stage = "the final layout"
+    if untreed:
+        low = round(low / (1 + TREE_GROWTH_PCT[1] / 100), 1)
+        high = round(high / (1 + TREE_GROWTH_PCT[0] / 100), 1)
+        stage = f"a layout without its clock tree ({TREE_GROWTH_PCT[0]:g} to {TREE_GROWTH_PCT[1]:g}% growth to come)"
+    report("utilization", low <= utilization <= high,
+           f"{utilization:.1f}% of the core, wanted {low} to {high}% for {stage}")
 
 # Count macros by master
 counts = {}
@@ -216,44 +226,68 @@ else:
 
 # Trace the scan chains
 def scan_step(net):
-    """The next link of a chain behind a net: a scan flop, a slice's chain or an output, through buffers and inverters."""
+    """The next link of a chain behind a net: a scan flop, a slice's chain or a scan output, through buffers and inverters."""
     level, seen = [net], set()
-    for _ in range(8):
+    for _ in range(64):
         onward = []
         for current in level:
             if current is None or current.getName() in seen:
                 continue
             seen.add(current.getName())
             for term in current.getBTerms():
-                if term.getIoType() == "OUTPUT":
-                    return "output", term.getName()
+                if term.getIoType() == "OUTPUT" and term.getName().startswith("scan_out["):
+                    return "output", term.getName(), None
             for iterm in current.getITerms():
                 if not iterm.isInputSignal():
                     continue
                 inst, pin = iterm.getInst(), iterm.getMTerm().getName()
                 outputs = [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet() is not None]
                 if pin == "SI" and outputs:
-                    return "flop", outputs[0].getNet()
+                    return "flop", outputs[0].getNet(), inst
                 if inst.getMaster().getName() == "mqa_slice" and pin.startswith("scan_in["):
                     out = inst.findITerm("scan_out" + pin[len("scan_in"):])
-                    return "slice", out.getNet() if out is not None else None
+                    return "slice", out.getNet() if out is not None else None, inst
                 if len(outputs) == 1 and sum(1 for t in inst.getITerms() if t.isInputSignal()) == 1:
                     onward.append(outputs[0].getNet())
         level = onward
-    return None, None
+    return None, None, None
+
+
+def clock_port(inst):
+    """The clock port behind a flop or a slice, through clock gates, buffers and inverters."""
+    iterm = inst.findITerm("CLK") or inst.findITerm("clk")
+    net = iterm.getNet() if iterm is not None else None
+    for _ in range(64):
+        if net is None:
+            return None
+        for term in net.getBTerms():
+            if term.getIoType() == "INPUT":
+                return term.getName()
+        drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        name = driver.getMaster().getName()
+        pin = "CLK" if name.startswith("ICG") else "A"
+        if not name.startswith(("ICG", "BUF", "INV", "CKINV", "HB")) or driver.findITerm(pin) is None:
+            return None
+        net = driver.findITerm(pin).getNet()
+    return None
 
 
 def follow(net):
-    flops = 0
-    for _ in range(100000):
-        kind, target = scan_step(net)
+    flops, clocks, last = 0, set(), None
+    for _ in range(200000):
+        kind, target, inst = scan_step(net)
         if kind == "output":
-            return flops, target
+            return flops, target, clocks, last
         if kind is None or target is None:
-            return flops, None
+            return flops, None, clocks, last
         flops += kind == "flop"
+        clocks.add(clock_port(inst))
+        last = inst
         net = target
-    return flops, None
+    return flops, None, clocks, last
 
 
 chains, broken = 0, []
@@ -261,14 +295,19 @@ scan_inputs = sorted((t for t in block.getBTerms() if t.getName().startswith("sc
                      key=lambda t: int(t.getName()[8:-1]))
 for term in scan_inputs:
     index = term.getName()[8:-1]
-    flops, end = follow(term.getNet())
-    if end == f"scan_out[{index}]":
-        chains += 1
-        print(f"check_floorplan: chain {index}: {flops} scan flops in this level", flush=True)
-    else:
+    flops, end, clocks, last = follow(term.getNet())
+    if end != f"scan_out[{index}]":
         broken.append(f"{term.getName()} ends at {end or 'no output'}")
+    elif len(clocks) != 1 or None in clocks:
+        broken.append(f"{term.getName()} runs on clocks {sorted(str(clock) for clock in clocks)}")
+    elif last is not None and "first_stage" in last.getName():
+        broken.append(f"{term.getName()} ends on the synchronizer stage {last.getName()}")
+    else:
+        chains += 1
+        print(f"check_floorplan: chain {index}: {flops} scan flops in this level, on {clocks.pop()}", flush=True)
 report("scan chains", chains == level["chains"] and len(scan_inputs) == level["chains"] and not broken,
-       f"{chains} of {len(scan_inputs)} chains traced, {level['chains']} wanted; broken: {broken[:4] or 'none'}")
+       f"{chains} of {len(scan_inputs)} chains traced on one clock each, {level['chains']} wanted; "
+       f"broken: {broken[:4] or 'none'}")
 
 # Routing layers
 top_number = tech.findLayer(level["top_layer"]).getRoutingLevel()

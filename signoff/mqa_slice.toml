@@ -3,9 +3,9 @@ include = "signoff/mqa_slice.limits.toml"
 design = "designs/mqa_slice.json"
 
 [files]
-synth = "build/mqa_slice/synth/mqa_slice.v"
-def = "build/mqa_slice/orfs/results/asap7/mqa_slice/base/6_final.def"
-gds = "build/mqa_slice/orfs/results/asap7/mqa_slice/base/6_final.gds"
+synth = "build/flow_slice/synth/mqa_slice.v"
+def = "build/flow_slice/orfs/results/asap7/mqa_slice/base/6_final.def"
+gds = "build/flow_slice/orfs/results/asap7/mqa_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,6 +24,12 @@ output_ns = [0.0, 0.800]
 [[timing.port]]
 name = "*"
 modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]
 

@@ -7,6 +7,7 @@ PROJECT_ROOT   := $(abspath $(SLICE_FLOW_DIR)/../..)
 export DESIGN_NAME     = mqa_slice
 export DESIGN_NICKNAME = mqa_slice
 export PLATFORM        = asap7
+export FLOW_VARIANT   ?= base
 
 # Netlist and constraints
 SLICE_NETLIST ?= $(PROJECT_ROOT)/build/flow_slice/synth/mqa_slice.v
@@ -35,8 +36,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
 # Floorplan
-export DIE_AREA  = 0 0 178.2 110.16
-export CORE_AREA = 1.08 1.08 177.12 109.08
+export DIE_AREA  = 0 0 191.7 116.91
+export CORE_AREA = 1.08 1.08 190.62 115.83
 export POST_FLOORPLAN_TCL  = $(SLICE_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.08
@@ -53,3 +54,6 @@ export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/write_placed.tcl
+
+# Scan chains by clock port
+export MQA_SCAN_CHAINS = clk {0 1 2 3}

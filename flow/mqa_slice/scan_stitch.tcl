@@ -3,7 +3,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set chain_count 4
 set row_band [expr {round(2.16 * $dbu)}]
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 
@@ -76,57 +75,114 @@ proc remove_dangling {net} {
   }
 }
 
-# Collect the scan flops
-set flops {}
+# Find the clock port behind a flop, through clock gates and buffers
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Sort the scan flops by clock port
+set flops_by_clock {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops $inst
+    set clock [clock_source $inst]
+    if {![dict exists $::env(MQA_SCAN_CHAINS) $clock]} {
+      error "[$inst getName] is clocked from '$clock', which has no chain"
+    }
+    dict lappend flops_by_clock $clock $inst
   }
 }
-set total [llength $flops]
-if {$total < $chain_count} {
-  error "only $total scan flops to stitch"
-}
 
-# Split the flops into vertical strips of equal count, one a chain
-set by_x [lmap inst $flops { list [lindex [centre $inst] 0] $inst }]
-set by_x [lmap item [lsort -integer -index 0 $by_x] { lindex $item 1 }]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set strip [lrange $by_x $first $last]
+# Start each chain at the edge that holds the scan pins
+set die [$block getDieArea]
+set first_pin [lindex [[$block findBTerm "scan_in\[[lindex $::env(MQA_SCAN_CHAINS) 1 0]\]"] getBPins] 0]
+set pins_south [expr {[[lindex [$first_pin getBoxes] 0] yMin] < ([$die yMin] + [$die yMax]) / 2}]
 
-  # Run up the west half of the strip and down the east half, so both ends are near the south edge
-  set half [expr {[llength $strip] / 2}]
-  set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] 1 $row_band] [snake [lrange $strip $half end] 0 $row_band]]
-
-  # Never end a chain on a synchronizer's first stage, since its capture is not settled at the shift edge
-  if {[string match *first_stage* [[lindex $order end] getName]]} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+dict for {clock chains} $::env(MQA_SCAN_CHAINS) {
+  if {![dict exists $flops_by_clock $clock]} {
+    error "no scan flops on clock $clock"
+  }
+  set flops [dict get $flops_by_clock $clock]
+  set chain_count [llength $chains]
+  set total [llength $flops]
+  if {$total < 2 * $chain_count} {
+    error "only $total scan flops on $clock for $chain_count chains"
   }
 
-  # Link scan_in through a buffer to the first flop
-  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set head_net [odb::dbNet_create $block "scan_head_$chain"]
-  lassign [centre [lindex $order 0]] x y
-  add_buffer "scan_in_buffer_$chain" $port_buffer $in_net $head_net $x $y
-  set previous $head_net
-  foreach inst $order {
-    [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
+  # Split the flops into vertical strips of equal count, one a chain
+  set by_x [lmap inst $flops { list [lindex [centre $inst] 0] $inst }]
+  set by_x [lmap item [lsort -integer -index 0 $by_x] { lindex $item 1 }]
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    set first [expr {$index * $total / $chain_count}]
+    set last [expr {($index + 1) * $total / $chain_count - 1}]
+    set strip [lrange $by_x $first $last]
+
+    # Run away from the pins in the west half of the strip and back in the east half, so both ends are near them
+    set half [expr {[llength $strip] / 2}]
+    set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] $pins_south $row_band] \
+      [snake [lrange $strip $half end] [expr {!$pins_south}] $row_band]]
+
+    # Never end a chain on a synchronizer's first stage, since its capture is not settled at the shift edge
+    if {[string match *first_stage* [[lindex $order end] getName]]} {
+      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
+
+    # Link scan_in through a buffer to the first flop
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set in_net [$in_port getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in_$chain"]
+      $in_port connect $in_net
+    }
+    set head_net [odb::dbNet_create $block "scan_head_$chain"]
+    lassign [centre [lindex $order 0]] x y
+    add_buffer "scan_in_buffer_$chain" $port_buffer $in_net $head_net $x $y
+    set previous $head_net
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    # Link the last flop through a buffer to scan_out
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$out_port getNet]
+    $out_port disconnect
+    remove_dangling $old_net
+    set tail_net [odb::dbNet_create $block "scan_tail_$chain"]
+    $out_port connect $tail_net
+    lassign [centre [lindex $order end]] x y
+    add_buffer "scan_out_buffer_$chain" $port_buffer $previous $tail_net $x $y
+
+    puts "Scan chain $chain on $clock: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
   }
-
-  # Link the last flop through a buffer to scan_out
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
-  set old_net [$out_port getNet]
-  $out_port disconnect
-  remove_dangling $old_net
-  set tail_net [odb::dbNet_create $block "scan_tail_$chain"]
-  $out_port connect $tail_net
-  lassign [centre [lindex $order end]] x y
-  add_buffer "scan_out_buffer_$chain" $port_buffer $previous $tail_net $x $y
-
-  puts "Scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
 # Tie the new buffers to the supplies
