@@ -2,7 +2,9 @@
 
 SLICE_BUILD    ?= build/flow_slice
 SLICE_THREADS  ?= 4
-SLICE_CONFIG   := flow/mqa_slice/config.mk
+SLICE_OUTLINE  ?= base
+SLICE_CONFIG   := flow/mqa_slice/$(if $(filter late,$(SLICE_OUTLINE)),config_late.mk,config.mk)
+SLICE_SUFFIX   := $(if $(filter late,$(SLICE_OUTLINE)),_late)
 SLICE_FLOW_SDC := constraints/mqa_slice_flow.sdc
 ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
 LAYPNR         ?= /usr/local/bin/laypnr
@@ -43,8 +45,8 @@ slice-synth: $(SLICE_NETLIST)
 
 # Layout through placement
 SLICE_WORK    := $(abspath $(SLICE_BUILD)/orfs)
-SLICE_RESULTS := $(SLICE_WORK)/results/asap7/mqa_slice/base
-SLICE_LOGS    := $(SLICE_WORK)/logs/asap7/mqa_slice/base
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/mqa_slice/$(SLICE_OUTLINE)
+SLICE_LOGS    := $(SLICE_WORK)/logs/asap7/mqa_slice/$(SLICE_OUTLINE)
 SLICE_ORFS = $(MAKE) -C $(SLICE_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(SLICE_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(SLICE_THREADS) SLICE_NETLIST=$(abspath $(SLICE_NETLIST))
@@ -59,15 +61,44 @@ slice-place: $(SLICE_NETLIST)
 .PHONY: slice-place-check
 slice-place-check:
 	RESULTS_DIR=$(SLICE_RESULTS) SLOW_LIBS="$(SLICE_SLOW_LIBS)" SDC_FILE=$(abspath $(SLICE_FLOW_SDC)) PLATFORM_DIR=$(ASAP7_DIR) \
-	$(LAYPNR) -threads $(SLICE_THREADS) -exit flow/mqa_slice/check_place.tcl 2>&1 | tee $(SLICE_BUILD)/check_place.log
-	! grep -E "\[WARNING STA-[0-9]+\].*not found" $(SLICE_BUILD)/check_place.log
-	grep -q "^PLACE CHECK PASS" $(SLICE_BUILD)/check_place.log
+	$(LAYPNR) -threads $(SLICE_THREADS) -exit flow/mqa_slice/check_place.tcl 2>&1 | tee $(SLICE_BUILD)/check_place$(SLICE_SUFFIX).log
+	! grep -E "\[WARNING STA-[0-9]+\].*not found" $(SLICE_BUILD)/check_place$(SLICE_SUFFIX).log
+	grep -q "^PLACE CHECK PASS" $(SLICE_BUILD)/check_place$(SLICE_SUFFIX).log
 
 # Picture of the placed slice
 .PHONY: slice-image
 slice-image:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ASAP7_DIR) CELL_LEFS="$(SLICE_LEFS)" PLACED_DEF=$(SLICE_RESULTS)/3_place.def \
-	IMAGE=$(abspath $(SLICE_BUILD))/slice_place.png openroad -threads $(SLICE_THREADS) -exit flow/mqa_slice/image.tcl
+	IMAGE=$(abspath $(SLICE_BUILD))/slice_place$(SLICE_SUFFIX).png openroad -threads $(SLICE_THREADS) -exit flow/mqa_slice/image.tcl
+
+# Abstract and timing views of the placed slice, one session a view
+# With several corners loaded in one session, a model takes the slow clock to output at every corner.
+SLICE_VIEWS := $(SLICE_BUILD)/views$(SLICE_SUFFIX)
+slice_corner_libs = $(foreach vt,$(SLICE_VT_TAGS),\
+  $(SLICE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(SLICE_LIB_DIR)/fakeram_256x128.lib $(SLICE_LIB_DIR)/fakeregfile_128x64.lib
+slice_view = VIEW=$(1) VIEW_DIR=$(SLICE_VIEWS) VIEW_LIBS="$(call slice_corner_libs,$(2))" RESULTS_DIR=$(SLICE_RESULTS) \
+  SDC_FILE=$(abspath $(SLICE_FLOW_SDC)) PLATFORM_DIR=$(ASAP7_DIR) \
+  $(LAYPNR) -threads $(SLICE_THREADS) -exit flow/mqa_slice/write_views.tcl > $(SLICE_VIEWS)/$(1).log 2>&1 \
+  || { tail -20 $(SLICE_VIEWS)/$(1).log; exit 1; }
+
+.PHONY: slice-views slice-views-late
+slice-views:
+	@echo "slice: views of the placed $(SLICE_OUTLINE) outline in $(SLICE_VIEWS)"
+	rm -rf $(SLICE_VIEWS) && mkdir -p $(SLICE_VIEWS)
+	$(call slice_view,lef,SS)
+	$(call slice_view,slow,SS)
+	$(call slice_view,typical,TT)
+	$(call slice_view,fast,FF)
+	grep -c "^ *PIN " $(SLICE_VIEWS)/mqa_slice.lef
+	grep -A4 "PIN VDD" $(SLICE_VIEWS)/mqa_slice.lef | grep -q "LAYER M6"
+
+slice-views-late:
+	$(MAKE) -f tools/slice.mk slice-views SLICE_OUTLINE=late
 
 # Model of the LVT kit cells for simulators other than sign-off's
 # The platform ships Verilog for its RVT cells only, and the LVT cells behave alike, so a run-time copy takes their names.

@@ -36,6 +36,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: top-synth top-place top-report top-image top-check top-check-bad
 
+# Slice views of the same outline, from a placed slice, when they are missing
+$(SLICE_LEF) $(SLICE_LIB) &:
+	$(MAKE) -f tools/slice.mk slice-synth slice-place slice-views SLICE_OUTLINE=$(TOP_OUTLINE)
+
 top-synth: $(TOP_SYNTH)/cordoba_mqa.v
 
 $(TOP_SYNTH)/cordoba_mqa.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(SLICE_LEF) tools/synth_top.tcl
@@ -49,7 +53,8 @@ $(TOP_SYNTH)/cordoba_mqa.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(SLICE_LEF) tool
 
 top-place: $(TOP_PLACED)
 
-TOP_HOOKS := $(addprefix flow/cordoba_mqa/,config.mk floorplan.tcl pins.tcl tapcell.tcl pdn.tcl fastroute.tcl write_placed_def.tcl)
+TOP_HOOKS := $(addprefix flow/cordoba_mqa/,config.mk floorplan.tcl pins.tcl tapcell.tcl pdn.tcl fastroute.tcl \
+               global_place_hook.tcl write_placed_def.tcl) flow/mqa_slice/scan_swap.tcl flow/mqa_slice/scan_stitch.tcl
 
 $(TOP_PLACED): $(TOP_SYNTH)/cordoba_mqa.v $(TOP_CONFIG) $(TOP_HOOKS)
 	@echo "top: floorplan and global placement of the $(TOP_OUTLINE) outline"
@@ -73,6 +78,6 @@ top-check-bad: $(TOP_PLACED)
 	sed -f tests/cases/north_strip_pin.sed $(TOP_PLACED) > $(TOP_BUILD)/north_strip_pin.def
 	! openroad -python scripts/check_floorplan.py $(TOP_BUILD)/north_strip_pin.def $(TOP_CONFIG) \
 	  SLICE_LEF=$(abspath $(SLICE_LEF)) > $(TOP_BUILD)/north_strip_pin.log 2>&1
-	grep "pin band: FAIL.*entry0_valid at y 270" $(TOP_BUILD)/north_strip_pin.log
+	grep "pin band: FAIL.*entry0_valid at y 285" $(TOP_BUILD)/north_strip_pin.log
 
 .DEFAULT_GOAL := $(TOP_SAVED_GOAL)
