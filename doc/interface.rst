@@ -181,7 +181,7 @@ queueing, shedding and the class field at egress.
 Throttle
 ^^^^^^^^
 
-Each session has ``BUCKETS`` (8) bucket counters of 16 bits, which saturate,
+Each session has ``BUCKETS`` (12) bucket counters of 16 bits, which saturate,
 and a window total, which is their exact sum. A bucket lasts
 ``BUCKET_CYCLES`` + 1 cycles. The bucket timer restarts at reset and when
 ``BUCKET_CYCLES`` is written. At each rollover the oldest bucket of every

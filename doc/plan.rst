@@ -20,7 +20,8 @@ Units and cell plan
 -------------------
 
 The flop counts below follow from the word formats and the unit structure,
-with ``BUCKETS`` = 8. They are estimates until the first synthesis.
+with ``BUCKETS`` = 12. They were estimated before the first synthesis, and
+the cell plan after the table sets them against its results.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,7 @@ with ``BUCKETS`` = 8. They are estimates until the first synthesis.
      - throttle
      - window compare and charge for 8 sessions, ``BUCKETS`` bucket counters,
        window totals and limits, stage register
-     - 1,670
+     - 2,183
    * - slice
      - slot store
      - 1,024 pending bits, four 256x128 banks, bank arbitration, a two-word
@@ -99,33 +100,45 @@ with ``BUCKETS`` = 8. They are estimates until the first synthesis.
        each slice
      - 10
 
-A slice holds about 5,400 flops and the top about 7,460, of which 4,816 are
-the merger buffers. The cell plan puts each level next to its flops.
+A slice holds about 5,900 flops and the top about 7,460, of which 4,816 are
+the merger buffers. The cell plan puts each level next to its flops, as
+planned and as synthesized at the slow corner with every register kept.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells
-     - Flops
+     - Planned cells
+     - Planned flops
+     - Cells after synthesis
+     - Registers after synthesis
    * - slice, each of four
-     - 21,000
-     - 5,400
-   * - top, own logic
-     - 13,000
-     - 2,640
-   * - top, merger buffers
-     - 7,000
-     - 4,820
+     - 19,800
+     - 5,900
+     - 19,789
+     - 6,051
+   * - top, own logic and merger buffers
+     - 13,000 + 7,000
+     - 2,640 + 4,820
+     - 15,729
+     - 7,274
    * - whole design
-     - 104,000
-     - 29,060
+     - 99,200
+     - 31,060
+     - 94,885
+     - 31,478
+
+The slice was first planned at 21,000 cells. Synthesis showed that no value
+of ``BUCKETS`` reaches that, so the planned size was corrected to the
+synthesized one (see `Throttle and pending bits`_). The top was synthesized
+with the slices as hard blocks, in the base outline.
 
 The merger buffers came in with the design review (R2) after the 97,000 cells
 of the requirements had been set, so the top is compared with 13,000 cells
 plus the buffers. Each buffer word is 172 flops and each of the 688 buffer
 bits also needs a 7:1 read multiplexer of about three cells, which gives the
-7,000. The design holds 34 macros besides.
+7,000. The top's netlist of about 15,700 cells stays well inside that sum.
+The design holds 34 macros besides.
 
 Pipeline and latency
 --------------------
@@ -234,14 +247,14 @@ Memories
      - retention ring
      - 6 mW
 
-The 34 macros cover 32,550 um², 28% of the die, and draw 84 mW in the IR
-analysis. Read data is registered and valid in the cycle after the read. A
-single-port macro is never read and written in the same cycle. A read of the
-two-port macro at the address written in the same cycle returns the old word,
-which is why a head register takes the written word directly. All signal
-pins are on the left edge on M4. The platform ships no usable model of these
-macros, so the project keeps its own behavioral models with the pins of the
-LEF.
+The 34 macros cover 32,550 um², 25% of the base die and 27% of the
+late-change die, and draw 84 mW in the IR analysis. Read data is registered
+and valid in the cycle after the read. A single-port macro is never read and
+written in the same cycle. A read of the two-port macro at the address
+written in the same cycle returns the old word, which is why a head register
+takes the written word directly. All signal pins are on the left edge on M4.
+The platform ships no usable model of these macros, so the project keeps its
+own behavioral models with the pins of the LEF.
 
 The Liberty views of all three macros are typical only. Timing derates them
 by 10% on top of the 5% OCV, and every figure that rests on them (macro
@@ -310,9 +323,9 @@ Every register bank with an enable is clock-gated through ``mqa_clock_gate``
 (ICGx1). A gate in front of a bank with a reset value takes the reset into its
 enable, so the bank is reset whether or not it was enabled.
 
-Chains never mix the two clocks. Each slice has 4 chains of about 1,350 flops,
-and the top has 3 chains of about 2,450 flops on ``clk`` and one of about 110
-on ``hclk``, 20 in all. The longest chain loads in about 25 us at 10 ns.
+Chains never mix the two clocks. Each slice has 4 chains of 1,512 or 1,513
+flops, and the top has 3 chains of 2,391 or 2,392 flops on ``clk`` and one of
+99 on ``hclk``, 20 in all. The longest chain loads in about 24 us at 10 ns.
 
 Crossings
 ^^^^^^^^^
@@ -514,13 +527,37 @@ saturated buckets (786,420).
      - 37
      - 2,021
 
-Each bucket adds 128 flops to a slice and, with its clock gates and its inputs
-to the bucket multiplexers, roughly 270 cells. Over the accepted range of 4 to
-12, ``BUCKETS`` therefore moves a slice by about 1,100 cells either way from
-8. Count the cells at the first synthesis and set ``BUCKETS`` to the value
-that comes nearest to 21,000 cells a slice. If the count is still off at the
-end of the range, the planned size is corrected, and no logic is added or
-removed to meet it.
+Each bucket adds 128 flops to a slice. ``BUCKETS`` is set to the value in
+the accepted range of 4 to 12 whose slice comes nearest to the planned
+21,000 cells, and if the count is still off at the end of the range, the
+planned size is corrected rather than logic added or removed. Synthesis was
+first run at three values.
+
+.. list-table:: Slice synthesis at the slow corner, every register kept
+   :header-rows: 1
+
+   * - ``BUCKETS``
+     - Cells
+     - Registers
+     - Cell area (um²)
+   * - 8
+     - 18,884
+     - 5,535
+     - 9,538
+   * - 10
+     - 19,395
+     - 5,793
+     - 9,634
+   * - 12
+     - 19,789
+     - 6,051
+     - 9,730
+
+A bucket costs about 225 cells, (19,789 - 18,884) / 4, against the 270
+estimated before synthesis. Even 12, the end of the range, leaves the slice
+6% short of 21,000 cells. ``BUCKETS`` is therefore 12 and the planned slice
+size is corrected to about 19,800 cells after synthesis. Nothing was added to
+make up the difference.
 
 A slice has 8 sessions of 128 handles, so it has 1,024 slots and 1,024
 pending bits, 4,096 in the design. The bits are split by bank into four groups
@@ -530,81 +567,108 @@ bits and never the whole vector.
 Slice outline
 ^^^^^^^^^^^^^
 
-.. list-table::
+The slice outline is sized from the placed slice, because the first
+estimate of its area fell short. The first placement, at ``BUCKETS`` = 8 in
+an outline of 178.2 x 110.16 um (core 19,012 um²), already reached 54.7%
+before the clock tree. The macros alone take 6,742 um² of that core, and the
+tree and the hold repair still had to be added, so the slice was enlarged.
+
+.. list-table:: Content of a slice, ``BUCKETS`` = 12
    :header-rows: 1
 
-   * - Content of a slice
+   * - Content
      - Area (um²)
    * - four banks, 4 x 16.72 x 84.0 um
      - 5,618
    * - four queue macros, 4 x 8.36 x 33.6 um
      - 1,124
-   * - about 5,400 scan flops at 0.36 um² (SDFHx1)
-     - 1,970
-   * - about 15,600 other cells at 0.09 um² on average
-     - 1,400
-   * - taps
-     - 80
-   * - total
-     - 10,190
+   * - standard cells and taps after placement
+     - 3,887
+   * - total after placement
+     - 10,629
+   * - trial clock tree and hold repair
+     - 572
+   * - total after the trial
+     - 11,201
 
-At 52% utilization (cells, taps and macros over the core) this needs about
-19,600 um². The banks are 84 um tall and leave a strip of 26 um along the
-band for the entry, throttle and dispatch logic, which makes the slice about
-178 x 110 um.
+At 52% utilization (cells, taps and macros over the core) the total after the
+trial needs a core of 11,201 / 0.52 = 21,540 um². The slice is therefore
+191.7 x 116.91 um (3,550 sites by 433 rows), whose core of 189.54 x
+114.75 um holds 21,750 um². The placed slice fills 48.9% of it and about
+51.5% after the trial tree. The trial used the flow's stock tree and hold
+repair, so the second figure is an estimate until the project's own tree is
+built. The banks are 84 um tall and leave a strip of 29.16 um along the band
+for the entry, throttle and dispatch logic.
 
 Top outline
 ^^^^^^^^^^^
 
 The slices stand in two rows of two, north row R0 and south row MX, so the
-ports of every slice face the band between the rows. The width takes two
-slices, the channel and the east column, 2 x 178 + 12 + 45 = 413 um, and the
-height takes two slices and the band, 2 x 110 + 55 = 275 um. With the core
-margins the die is 420 x 280 um, which is 1.5:1.
+ports of every slice face the band between the rows. The width takes the
+west core margin, two slices, the channel and the east column, 0.864 + 2 x
+191.7 + 10.908 + 44.828 = 440 um. The height takes two slices, the band and
+the core margins, 1.08 + 2 x 116.91 + 57.51 + 1.09 = 293.5 um. The die is
+440 x 293.5 um, which is 1.5:1. In the base outline the south row runs from
+y = 1.08 to 117.99 um, the band from 117.99 to 175.5 um (57.51 um) and the
+north row from 175.5 to 292.41 um.
 
-The east column is 45 um wide, since a ring macro is 33.25 um wide and its
-pins need 11.75 um of logic in front of them. The two ring macros stand above
-and below the band with their pins facing west, so the height of the band at
-the east edge stays free for the egress register and the east pins.
+The channel runs from the west slices to the first point of the 0.432 um
+placement grid at least 10.8 um beyond them, which makes it 10.908 um wide,
+within the 12 um limit. It brings the AHB, scan, clock and reset pins, 139
+signals, from the north edge down to the band.
 
-The channel between the slices of a row is at most 12 um. It brings the
-AHB, scan, clock and reset pins, 139 signals, from the north edge down to the
-band, and 12 um holds 250 vertical M5 tracks and 333 M3 tracks.
+The east column is 44.828 um wide. Each ring macro (33.25 um wide) stands
+flush with the east edge of the core, behind a strip of 10.638 um for the
+ring's read and write logic, and the core margin takes the rest. The two
+ring macros stand above and below the band with their pins facing west, so
+the height of the band at the east edge stays free for the egress register
+and the east pins.
 
-The band is sized by the pins, not by its cells (about 20,000 in all, some
-4,000 um² against more than 20,000 um² of band). Its height follows from the
-late-change outline below.
+The band is sized by its wires and pins, not by its cells. The top's own
+logic takes about 3,500 um² after global placement, against some 29,900 um²
+of free rows in the band and the east column. The band height follows from
+the pin range and the late-change outline below.
 
 Late-change outline
 ^^^^^^^^^^^^^^^^^^^
 
 The drop-copy recorder takes a strip of 6% of the height along the whole
-north edge, 16.8 um of the 280 um. All four slices are copies of one hardened
-block, so both rows take the new slice outline. With the same content at 56%
-instead of 52%, the slice height shrinks by 52/56, from 110 to 102.1 um. The
-RTL stays unchanged, and the new netlist is proved equivalent to the base.
+north edge, 17.61 um of the 293.5 um, so the die becomes 440 x 275.89 um.
+All four slices are copies of one hardened block, so both rows take the new
+slice outline. The slices keep their width, so that their pins keep their
+places, and lose 32 rows each, to 191.7 x 108.27 um (core 20,112 um²). With
+the same content that is 52.9% after placement and about 55.6% after the
+trial tree, within the limit of 56%. The RTL stays unchanged, and the new
+netlist is proved equivalent to the base.
+
+The core loses 66 whole rows (17.82 um) to free the strip. The slices give up
+64 of them, so the band loses two rows (0.54 um) and keeps 56.97 um. That is
+what the pins need. They take 46.17 um and 1.08 um at either end (see `West
+and east pins`_), and the top of the base south row lies 8.64 um above that
+of the late-change one, so the late-change band must be 46.17 + 2 x 1.08 +
+8.64 = 56.97 um.
 
 .. list-table::
    :header-rows: 1
 
-   * - 
+   * -
      - Base outline
      - Late-change outline
    * - die
-     - 420 x 280 um
-     - 420 x 263.2 um
+     - 440 x 293.5 um
+     - 440 x 275.89 um
    * - slice
-     - 178 x 110 um at 52%
-     - 178 x 102.1 um at 56%
+     - 191.7 x 116.91 um, about 51.5%
+     - 191.7 x 108.27 um, about 55.6%
    * - south row
-     - y = 2.5 to 112.5 um
-     - y = 2.5 to 104.6 um
+     - y = 1.08 to 117.99 um
+     - y = 1.08 to 109.35 um
    * - band
-     - y = 112.5 to 167.5 um (55 um)
-     - y = 104.6 to 158.6 um (54 um)
+     - y = 117.99 to 175.5 um (57.51 um)
+     - y = 109.35 to 166.32 um (56.97 um)
    * - north row
-     - y = 167.5 to 277.5 um
-     - y = 158.6 to 260.7 um
+     - y = 175.5 to 292.41 um
+     - y = 166.32 to 274.59 um
 
 The exact edges are set in :doc:`top_floorplan`. AHB, scan, clock and reset
 pins move down with the north edge and keep their order.
@@ -614,16 +678,18 @@ West and east pins
 
 Over a slice the top routes only on vertical M7, so a west or east pin must
 sit beside the band. West and east pins also keep their exact positions in
-the late change, so they are placed only where both outlines have band, from
-y = 112.5 to 158.6 um (46.1 um). That range holds 960 M4 tracks and 720 M6
-tracks.
+the late change, so they are placed only where both outlines have band. That
+range runs from the top of the base south row to the bottom of the
+late-change north row, y = 117.99 to 166.32 um. The pins stand 1.08 um
+inside it, from y = 119.07 to 165.24 um (46.17 um), which holds 962 M4 tracks
+and 721 M6 tracks.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Share of the 1,680 tracks
+     - Share of the 1,683 tracks
    * - west
      - 4 x (1 + 160 + 1 + 1 + 64) = 908
      - 54%
@@ -631,21 +697,24 @@ tracks.
      - 1 + 256 + 1 + 1 + 1 + 16 = 276
      - 16%
 
-On M4 alone the west pins would take 43.6 um, 95% of the range, so they are
-spread over M4 and M6. The band of 55 um is what keeps the common range this
-wide, since the late change moves the lower edge of the north row down by
-8.9 um.
+On M4 alone the west pins would take 43.6 um, 94% of the range, so they are
+spread over M4 and M6. The north pins stand in the channel, 1.08 um clear of
+each slice, from x = 193.644 to 202.392 um, where 183 M5 tracks take the 139
+pins.
 
 M7 reservation
 ^^^^^^^^^^^^^^
 
 The chip keeps a third of the M7 tracks over the block for its own buses, and
-those tracks must be continuous. A fixed third of the M7 tracks is therefore
-blocked over the full height for signals and supply landings, in both
-outlines, and the abstract leaves them open. M7 runs vertically at a pitch of
-64 nm, so the 420 um width has 6,562 tracks, of which 2,187 are kept for the
-chip. Over a slice, which is 178 um wide, the top keeps 1,854 of 2,781 tracks
-for itself.
+those tracks must be continuous. M7 runs vertically at a pitch of 64 nm, so
+the 440 um width has 6,875 tracks. In every period of 150 tracks (9.6 um) the
+first 50 are reserved, which makes 46 groups of 50 tracks, 2,300 tracks or
+33.5%. Each group is blocked over the full height for signals and supply
+landings, in both outlines, since the groups depend only on the width. The
+abstract leaves them open. The global router holds back a further share of
+the remaining M7 capacity, so that its plan leaves a third free where a
+blockage covers only part of a routing cell. Over a slice, which is 191.7 um
+wide, the top keeps 2,000 of about 3,000 tracks for itself.
 
 IR drop budget
 ^^^^^^^^^^^^^^
@@ -663,14 +732,16 @@ A slice has its own grid on M1 to M6 and its supply pins on M6. The top runs
 M8 and M9 straps over the whole die and drops through via stacks to the slice
 M6 pins and to its own band and column cells. The via stacks avoid the
 reserved M7 tracks. VDD and VSS bumps each stand on a 50 um grid, offset by
-25 um from each other, which is about 47 bumps a rail over the die. Each bump
-is modeled as source points on the M9 straps under its 16 um pad.
+25 um from each other in x and y. Only a bump whose 16 um pad lies wholly on
+the die counts, which leaves 54 VDD and 40 VSS bumps in both outlines. Each
+bump is modeled as four feed points on the M9 strap under its pad, 376 in
+all.
 
-The macros draw 84 mW in the IR analysis, 120 mA at 0.7 V or about 2.6 mA a
-bump. The logic power comes from the sustained workload run on the final
-netlist, with clock gating active, and is not estimated here. Cells are LVT
-by default, and SLVT is used only where timing needs it, for at most 32% of
-the cells, because of the card's leakage budget.
+The macros draw 84 mW in the IR analysis, 120 mA at 0.7 V, or about 2.2 mA a
+VDD bump and 3 mA a VSS bump. The logic power comes from the sustained
+workload run on the final netlist, with clock gating active, and is not
+estimated here. Cells are LVT by default, and SLVT is used only where timing
+needs it, for at most 32% of the cells, because of the card's leakage budget.
 
 Verification
 ------------

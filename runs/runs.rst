@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is one run of one outline. Setup and hold are at the slow corner
+with ideal clocks and placement estimates of the wires, and hold is taken
+before any hold repair. The memory views are typical only, so every timing
+figure is an estimate. No run has been routed yet, so there is no DRC count.
+The top's utilization counts the slices as macros. The record of each run
+that decided something is named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 14 10 7 7 7 7 5 12 14
+
+   * - Run
+     - Date
+     - Level and outline
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Area or utilization
+     - Decided
+   * - `001 <001_slice_buckets.rst>`_
+     - 2026-12-25
+     - slice, ``BUCKETS`` 8, 10 and 12
+     - synthesis
+     - met by 2 to 3, estimated
+     -
+     -
+     -
+     -
+     - 18,884, 19,395 and 19,789 cells
+     - ``BUCKETS`` = 12, slice planned at 19,800 cells
+   * - `002 <002_slice_first_place.rst>`_
+     - 2026-12-25
+     - slice, 178.2 x 110.16 um, ``BUCKETS`` 8
+     - detailed placement
+     - +80.1
+     - 0
+     - +8.3
+     - 0.099
+     - not routed
+     - 54.7%
+     - the slice must grow
+   * - `003 <003_slice_resized_place.rst>`_
+     - 2026-12-25
+     - slice, base, 191.7 x 116.91 um
+     - detailed placement, trial tree
+     - +101.4
+     - 0
+     - +13.1
+     - 0.0997
+     - not routed
+     - 48.9%, 51.5% after the trial tree
+     - base slice outline
+   * - `003 <003_slice_resized_place.rst>`_
+     - 2026-12-25
+     - slice, late change, 191.7 x 108.27 um
+     - detailed placement, trial tree
+     - +88.9
+     - 0
+     - +10.4
+     - 0.0994
+     - not routed
+     - 52.9%, 55.6% after the trial tree
+     - late-change slice outline
+   * - `004 <004_top_standin_place.rst>`_
+     - 2026-12-25
+     - top, base, 420 x 280 um, stand-in slice
+     - global placement
+     - +23.6
+     - 0
+     - -20.5
+     - 0.0997
+     - not routed
+     - 75.3%
+     - ``scan_mode`` held low in the flow, top chains to be stitched
+   * - `004 <004_top_standin_place.rst>`_
+     - 2026-12-25
+     - top, late change, 420 x 263.2 um, stand-in slice
+     - global placement
+     - +88.3
+     - 0
+     - -20.2
+     - 0.0992
+     - not routed
+     - 75.2%
+     - as above
+   * - `005 <005_top_first_abstract.rst>`_
+     - 2026-12-25
+     - top, base, 440 x 293.5 um
+     - global placement
+     - +50.9
+     - 0
+     - +19.7
+     - 0.0995
+     - not routed
+     - 77.8%
+     - ``scan_en`` given no outside delay in the flow
+   * - `005 <005_top_first_abstract.rst>`_
+     - 2026-12-25
+     - top, late change, 440 x 275.89 um
+     - global placement
+     - -46.9
+     - -122.3
+     - +18.8
+     - 0.0996
+     - not routed
+     - 77.4%
+     - as above, and the refusal count to be registered in the RTL
