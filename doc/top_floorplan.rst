@@ -588,9 +588,11 @@ slices' ``scan_en`` pins, through five to seven buffers. The flow gives
 ``scan_en`` the 470 ps functional budget at the pin, the top's wire down the
 channel and along the band takes 250 to 270 ps, and the slice view asks for
 361 ps inside the base slice and 441 ps inside the shorter late-change slice.
-The late-change outline misses by up to 46.9 ps there, which is less than 5%
-of the period. The path exists only in the flow's constraints, since
-``scan_en`` is held low in ``func`` and the shift clock is 10 ns. The next
+The late-change outline missed by up to 46.9 ps there. The path exists only
+in the flow's constraints, since ``scan_en`` is held low in ``func`` and the
+shift clock is 10 ns, so the flow's constraints now give ``scan_en`` no
+outside delay. Timing the same placements again with that change gave
++53.0 ps in the base and +6.3 ps in the late change. The next
 worst paths are the overload level (+53.0 ps in the base) and the replay
 block's refusal count (+6.3 ps in the late change), whose path runs from the
 merger's sequence number through the 16-bit distance to the ring, the ring
