@@ -79,6 +79,11 @@ While the core domain is in reset:
 internal reset ends, and at most 8 cycles after ``rst_n`` rises. An entry
 offered in the first cycle in which ``entry{k}_ready`` is high is accepted.
 
+After ``rst_n`` rises, a core-register access may end with either ERROR or
+OKAY until the fabric domain has seen the core reset end, two or three
+``hclk`` edges after the pin. A core-register access whose address phase
+begins after ``entry{k}_ready`` has risen gets OKAY.
+
 While the fabric domain alone is in reset, the core keeps running. A
 core-register write whose request reached the core before the fabric reset
 was seen there takes effect, whole; any other is not made. A write never
@@ -164,7 +169,7 @@ gets exactly one outcome:
        class; event ``accept``
    * - class-queue-full reject
      - not rejected, slot not pending, the entry's class queue holds 128
-       words
+       words and is not popped in the cycle in which the entry is decided
      - notice kind 2; nothing stored
 
 Every entry charges its session's current bucket by one, whatever its
@@ -189,6 +194,12 @@ session leaves the window, its count is subtracted from the window total, and
 it becomes the current bucket with a count of zero. An entry that reaches the
 throttle in a rollover cycle is compared with the total after the
 subtraction and charges the new bucket.
+
+With N = ``BUCKET_CYCLES``, cycle 0 is the first cycle after the slice leaves
+reset, or the first cycle after the one in which a write of
+``BUCKET_CYCLES`` reaches the slice. Rollovers then take place in cycles
+N + 1, 2(N + 1), 3(N + 1) and so on. The write reaches the slice some cycles
+after its AHB access, and a testbench must allow for that delay.
 
 Back-to-back entries of one session see each other: the second is compared
 with a total that includes the first one's charge. A write to ``LIMIT`` takes
@@ -225,8 +236,10 @@ when its age, the slice's cycle count minus its arrival stamp modulo 2^32, is
 greater than that class's ``STALE_AGE``. A stale head is popped, its pending
 bit cleared and a shed notice sent with the slot's newest version, read from
 the bank with the clear. A shed goes before a dispatch in the same cycle, and
-is made only when the notice port will be free for it. Classes at or above L
-are never shed.
+is made only when the notice port will be free for it. A shed needs no
+dispatch credit, so a slice keeps shedding while its dispatch waits for
+credit. When heads of several classes are stale, the lowest class is shed
+first. Classes at or above L are never shed.
 
 Notices
 -------
@@ -336,20 +349,34 @@ counted. To sustain one update a cycle, an engine that returns a credit
 ``d`` cycles after it receives the word must grant at least ``d`` + 8
 credits.
 
+The block cannot tell a ``credit_return`` pulse or a ``replay_request`` that
+the engine sent before a core reset from a new one. The engine must
+therefore have none of them on its way when ``egress_link_up`` rises. Every
+pulse that it sent before it saw ``egress_link_up`` fall must reach the pins
+while the link is down, and the engine grants its buffer again only after it
+sees ``egress_link_up`` high. With ``rst_n`` low for its minimum of 16
+cycles, the link is down for at least 15 cycles, which bounds the delay from
+the engine to the pins. An engine with a longer delay needs a longer core
+reset.
+
 Replay
 ^^^^^^
 
 The last 512 egress words are kept in the ring. A replay request names a
 start by the low 16 bits of its sequence number. The block takes the most
 recent sequence number with those low bits, and the start is in the ring when
-it is one of the last min(512, words sent since link-up) words. A start in the
-ring is accepted: words already on their way to the egress register are sent,
-then the words from the start up to the last word sent are resent in order,
-with the replay flag set, and then new updates continue with the next
-sequence number. The first resent word leaves at most 6 cycles after the
-request when a credit is held. A start outside the ring is refused, counted
-in ``REPLAY_STATUS`` and changes nothing else. A valid request during a replay
-replaces it.
+it is one of the last min(512, words sent since link-up) words. Only new
+words count as sent. A start equal to the low bits of the next new sequence
+number names the word sent 65,536 numbers earlier and is refused. A start
+in the ring is accepted: words already on their way to the egress register
+are sent, then the words from the start up to the last word sent are resent
+in order, with the replay flag set, and then new updates continue with the
+next sequence number. A resent word carries its own sequence number. The
+first resent word leaves at most 6 cycles after the request when a credit is
+held. A start outside the ring is refused, counted in ``REPLAY_STATUS`` and
+changes nothing else. A valid request during a replay replaces it. The
+resend restarts at the new start and still ends at the last new word sent,
+because no new word is sent during a replay.
 
 Register interface (north edge)
 -------------------------------
@@ -370,8 +397,9 @@ Only 32-bit word accesses are supported; another ``ahb_hsize`` gets an ERROR
 response. ``ahb_hburst`` and ``ahb_hprot`` are ignored. ERROR takes two
 cycles, as AHB-Lite requires. Fabric registers answer with no wait state.
 Every core register is reached through one four-phase request and
-acknowledge handshake, so its accesses hold ``ahb_hreadyout`` low for about
-ten ``hclk`` cycles. ``ahb_hreadyout`` is high in reset and while idle. No
+acknowledge handshake, so its accesses hold ``ahb_hreadyout`` low for a few
+``hclk`` cycles (five wait states for a top register and seven for a slice
+register). ``ahb_hreadyout`` is high in reset and while idle. No
 path runs from an AHB input to an AHB output without a register.
 
 Unmapped addresses read as zero and ignore writes. Read-only registers ignore
