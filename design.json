@@ -1,0 +1,102 @@
+{
+  "top": "cordoba_mqa",
+  "files": [
+    "rtl/mqa_clock_gate.sv",
+    "rtl/mqa_sync.sv",
+    "rtl/mqa_bank_ram.sv",
+    "rtl/mqa_queue_ram.sv",
+    "rtl/mqa_entry_stage.sv",
+    "rtl/mqa_throttle.sv",
+    "rtl/mqa_pending_bank.sv",
+    "rtl/mqa_write_buffer.sv",
+    "rtl/mqa_slot_store.sv",
+    "rtl/mqa_class_queue.sv",
+    "rtl/mqa_dispatcher.sv",
+    "rtl/mqa_notice_unit.sv",
+    "rtl/mqa_slice_config.sv",
+    "rtl/mqa_slice.sv",
+    "rtl/mqa_ring_ram.sv",
+    "rtl/mqa_reset_unit.sv",
+    "rtl/mqa_west_port.sv",
+    "rtl/mqa_merger.sv",
+    "rtl/mqa_egress.sv",
+    "rtl/mqa_replay.sv",
+    "rtl/mqa_overload.sv",
+    "rtl/mqa_ahb_slave.sv",
+    "rtl/mqa_register_block.sv",
+    "rtl/cordoba_mqa.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cordoba_mqa_tb",
+    "files": [
+      "tb/mqa_reference_model.sv",
+      "tb/cordoba_mqa_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=single_port",
+      "+test=throttle",
+      "+test=coalesce",
+      "+test=queue_full",
+      "+test=shed",
+      "+test=replay",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=resets +seed=3"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/mqa_reference_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram7_256x256",
+    "mqa_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cordoba_mqa/config.mk",
+    "sdc": [
+      "constraints/cordoba_mqa.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
