@@ -67,13 +67,13 @@
       "+test=single_port",
       "+test=throttle",
       "+test=coalesce",
-      "+test=queue_full",
+      "+test=queue",
       "+test=shed",
       "+test=replay",
       "+test=registers",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=resets +seed=3"
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/interface.rst",
