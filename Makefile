@@ -1,0 +1,55 @@
+# Cordoba-MQA build
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+
+.DEFAULT_GOAL := help
+SLICE_SAVED_GOAL := help
+
+include tools/slice.mk
+include tools/top.mk
+include tools/checks.mk
+
+SIGNOFF_OUT := build/signoff_runs
+
+.PHONY: help ci lock-bench early floorplan-check model signoff ir-total checks-bad
+
+help:
+	@echo "make ci          the checks of every landing (README, Testing)"
+	@echo "make model       the Murphi models of the messages and the slot-store pipeline"
+	@echo "make signoff     every level from a clean checkout, then the sign-off command and the own checks"
+
+# Checks of every landing
+ci:
+	bash scripts/ci_steps.sh
+
+# Every level rebuilt, then the sign-off command and the own checks
+signoff:
+	bash scripts/signoff_steps.sh
+
+# Sign-off groups that need only the sources
+lock-bench:
+	signoff run signoff/mqa_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mqa_slice.bench
+	signoff run signoff/cordoba_mqa.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cordoba_mqa.bench
+
+# Constraints and taps of every level before routing
+early:
+	signoff run signoff/mqa_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/mqa_slice.early
+	signoff run signoff/cordoba_mqa.toml --early $(TOP_PLACED) --out $(SIGNOFF_OUT)/cordoba_mqa.early
+
+# Floorplan and scan targets of the placed levels
+floorplan-check:
+	openroad -python scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.def $(SLICE_CONFIG)
+	openroad -python scripts/check_floorplan.py $(TOP_PLACED) $(TOP_CONFIG) SLICE_LEF=$(abspath $(SLICE_LEF))
+
+# Protocol models, outside CI
+model:
+	bash model/run.sh
+
+# Sums of the levels' own figures
+ir-total:
+	python3 scripts/ir_total.py
+
+# Own checks on their bad inputs
+checks-bad: project-checks-bad top-check-bad
+	! python3 scripts/ir_total.py --slice tests/cases/ir_total_over_slice.json --top tests/cases/ir_total_over_top.json

@@ -1,0 +1,45 @@
+#!/bin/bash
+# Landing checks
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one step and keep its log
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log"
+  fi
+  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF " "$log" || true
+}
+
+# Sign-off groups that need only the sources
+step slice_bench signoff run signoff/mqa_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_slice_bench
+step top_bench signoff run signoff/cordoba_mqa.toml --only lock,design,bench,mutants --out build/ci/signoff_top_bench
+
+# Slice through placement, with its checks and equivalence
+step slice_flow make slice-ci
+step slice_early signoff run signoff/mqa_slice.toml --early build/flow_slice/orfs/results/asap7/mqa_slice/base/3_place.def --out build/ci/signoff_slice_early
+step slice_floorplan openroad -python scripts/check_floorplan.py build/flow_slice/orfs/results/asap7/mqa_slice/base/3_place.def flow/mqa_slice/config.mk
+
+# Top on the slice's first abstract
+step slice_views make slice-views
+step top_synth make top-synth
+step top_early signoff run signoff/cordoba_mqa.toml --early build/flow_top/synth_base/cordoba_mqa.v --out build/ci/signoff_top_early
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
