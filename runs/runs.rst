@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of one outline. Setup and hold are at the slow corner
-with ideal clocks and placement estimates of the wires, and hold is taken
-before any hold repair. The memory views are typical only, so every timing
-figure is an estimate. No run has been routed yet, so there is no DRC count.
+Each row is one run of one outline. Up to run 005, setup and hold are at the
+slow corner with ideal clocks and placement estimates of the wires, and hold
+is taken before any hold repair. Routed runs give the sign-off figures where
+sign-off ran (setup at the slow corner, hold at the fast one), and the flow's
+final report otherwise. The memory views are typical only, so every timing
+figure is an estimate.
 The top's utilization counts the slices as macros. The record of each run
 that decided something is named in the first column.
 
@@ -111,3 +113,25 @@ that decided something is named in the first column.
      - not routed
      - 77.4%
      - as above, and the refusal count to be registered in the RTL
+   * - `006 <006_slice_first_route.rst>`_
+     - 2026-12-25
+     - slice, base, 191.7 x 116.91 um
+     - GDS, sign-off
+     - +85.8
+     - 0
+     - +8.9
+     - none short of tracks
+     - 0
+     - 50.5%
+     - tree hooks, memory clock buffers, bank pairs 2.16 um apart
+   * - `006 <006_slice_first_route.rst>`_
+     - 2026-12-25
+     - slice, late change, 191.7 x 108.27 um
+     - GDS, sign-off from a copy of the configuration
+     - +96.3
+     - 0
+     - +7.6
+     - none short of tracks
+     - 0
+     - 54.6%
+     - as above

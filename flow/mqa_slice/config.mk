@@ -57,3 +57,18 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/write_placed.tcl
 
 # Scan chains by clock port
 export MQA_SCAN_CHAINS = clk {0 1 2 3}
+
+# Clock tree
+# Repair waits for the hook, which reads the constraints again so that the port budgets count from the built tree.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_L \
+                                -tree_buf BUFx12f_ASAP7_75t_L -max_skew 30
+export MIN_CLK_ROUTING_LAYER  = M4
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SLICE_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/cts_repair.tcl
+export MQA_SDC_FILE           = $(SDC_FILE)
+
+# Repair margins
+# The memory inputs need about 50 ps of hold, and hold in the top's flat timing reads a few ps worse than here.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 10

@@ -35,7 +35,10 @@ set bank_height 84.0
 set column 16.2
 set bank_y [expr {$core_top - $bank_height}]
 set pair_width [expr {2 * $bank_width + $column}]
-set pair_x [list 24.0 [expr {24.0 + $pair_width + 0.02}]]
+# The pairs stand back to back with a channel of two halos. Their back edges carry M4 supply pins, which broke
+# M4 spacing at the next macro's obstruction when the pairs stood 0.02 um apart.
+set pair_gap [expr {2 * 1.08}]
+set pair_x [list 24.0 [expr {24.0 + $pair_width + $pair_gap}]]
 foreach {left right} $banks first $pair_x {
   place_macro -macro_name $left -location [snap $first $bank_y] -orientation MY
   set second [expr {$first + $bank_width + $column}]

@@ -4,11 +4,12 @@ set view $::env(VIEW)
 set out_dir $::env(VIEW_DIR)
 file mkdir $out_dir
 
-# Load the placed slice
+# Load the slice at the given stage
+set stage $::env(VIEW_STAGE)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Write the abstract with every used layer blocked over the slice
 if {$view eq "lef"} {
@@ -30,11 +31,21 @@ foreach line $lines {
   }
 }
 close $sink
-read_sdc $view_sdc
 
-# Estimate the wires of the placed slice
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Take the wires from extraction once routed, else estimate them
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  set_propagated_clock [all_clocks]
+  puts "views: $stage with extracted wires and the built clock tree"
+} else {
+  read_sdc $view_sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  puts "views: $stage with estimated wires and ideal clocks"
+}
 
 # Write one corner's model
 write_timing_model -library_name mqa_slice_$view -cell_name mqa_slice $out_dir/mqa_slice_$view.lib
