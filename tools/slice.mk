@@ -57,6 +57,23 @@ slice-place: $(SLICE_NETLIST)
 	$(SLICE_ORFS) clean_synth clean_floorplan clean_place
 	$(SLICE_ORFS) place
 
+# Clock tree, routing and finishing, each from the database of the stage before
+.PHONY: slice-cts slice-grt slice-droute slice-finish slice-layout
+slice-cts:
+	$(SLICE_ORFS) do-cts
+
+slice-grt:
+	$(SLICE_ORFS) do-grt
+
+slice-droute:
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-finish:
+	$(SLICE_ORFS) do-finish do-gds
+	test -s $(SLICE_RESULTS)/6_final.def && test -s $(SLICE_RESULTS)/6_final.gds
+
+slice-layout: slice-cts slice-grt slice-droute slice-finish
+
 # Placement checks
 .PHONY: slice-place-check
 slice-place-check:
@@ -71,7 +88,7 @@ slice-image:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ASAP7_DIR) CELL_LEFS="$(SLICE_LEFS)" PLACED_DEF=$(SLICE_RESULTS)/3_place.def \
 	IMAGE=$(abspath $(SLICE_BUILD))/slice_place$(SLICE_SUFFIX).png openroad -threads $(SLICE_THREADS) -exit flow/mqa_slice/image.tcl
 
-# Abstract and timing views of the placed slice, one session a view
+# Abstract and timing views of the slice, routed unless SLICE_VIEW_STAGE names another stage, one session a view
 # With several corners loaded in one session, a model takes the slow clock to output at every corner.
 SLICE_VIEWS := $(SLICE_BUILD)/views$(SLICE_SUFFIX)
 slice_corner_libs = $(foreach vt,$(SLICE_VT_TAGS),\
@@ -81,14 +98,15 @@ slice_corner_libs = $(foreach vt,$(SLICE_VT_TAGS),\
   $(SLICE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(SLICE_LIB_DIR)/fakeram_256x128.lib $(SLICE_LIB_DIR)/fakeregfile_128x64.lib
-slice_view = VIEW=$(1) VIEW_DIR=$(SLICE_VIEWS) VIEW_LIBS="$(call slice_corner_libs,$(2))" RESULTS_DIR=$(SLICE_RESULTS) \
+SLICE_VIEW_STAGE ?= 6_final
+slice_view = VIEW=$(1) VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=$(SLICE_VIEWS) VIEW_LIBS="$(call slice_corner_libs,$(2))" RESULTS_DIR=$(SLICE_RESULTS) \
   SDC_FILE=$(abspath $(SLICE_FLOW_SDC)) PLATFORM_DIR=$(ASAP7_DIR) \
   $(LAYPNR) -threads $(SLICE_THREADS) -exit flow/mqa_slice/write_views.tcl > $(SLICE_VIEWS)/$(1).log 2>&1 \
   || { tail -20 $(SLICE_VIEWS)/$(1).log; exit 1; }
 
 .PHONY: slice-views slice-views-late
 slice-views:
-	@echo "slice: views of the placed $(SLICE_OUTLINE) outline in $(SLICE_VIEWS)"
+	@echo "slice: views of the $(SLICE_OUTLINE) outline at $(SLICE_VIEW_STAGE) in $(SLICE_VIEWS)"
 	rm -rf $(SLICE_VIEWS) && mkdir -p $(SLICE_VIEWS)
 	$(call slice_view,lef,SS)
 	$(call slice_view,slow,SS)
