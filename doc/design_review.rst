@@ -27,7 +27,7 @@ not exist yet.
        clear. A colliding entry write waits in a two-word write buffer for
        that bank, and a pop of a slot with a buffered write takes the
        youngest buffered word.
-     - ``model/mqa_slot_pipeline.m``, ``test=coalesce`` (planned)
+     - ``model/mqa_slot_pipeline.m``, ``test=coalesce``
    * - R2
      - With a registered ready at both ends of the dispatch port, a slice
        learns of a free register six cycles after a pop, so one active port
@@ -37,7 +37,7 @@ not exist yet.
      - The dispatch port runs on credits (``disp_credit``), and the merger
        holds a buffer for each slice as deep as the credit loop. Those flops
        are counted beside the top's own cells.
-     - ``test=workload``, ``test=single_port`` (planned)
+     - ``test=workload``, ``test=single_port``
    * - R3
      - A stall in cycle T lowers the ready of the slice, but
        ``entry{k}_ready`` falls at the pin only in T+2, so the entry taken in
@@ -46,7 +46,7 @@ not exist yet.
      - ``entry{k}_ready`` comes from a slice register with no register in
        the top, and the entry register of the slice has a skid buffer for the
        word still in the west port register (two words since S1).
-     - ``test=coalesce`` (planned)
+     - ``test=coalesce``
    * - R4
      - At overload level 1 with stale class-0 heads and no egress credit, a
        slice sheds every cycle while an over-limit session is rejected every
@@ -57,7 +57,7 @@ not exist yet.
      - Both rejects are made in the slot-store stage. A shed pops only in
        a cycle whose notice slot is free, a waiting reject and a waiting shed
        take the slot in turn, and a waiting reject holds the entry stage.
-     - ``test=shed``, ``model/mqa_slot_pipeline.m`` (planned)
+     - ``test=shed``, ``test=coalesce``, ``model/mqa_slot_pipeline.m``
    * - R5
      - ``rst_n`` held low for 10 us during an AHB write keeps
        ``ahb_hreadyout`` low and lands the write after the reset. Or
@@ -69,7 +69,6 @@ not exist yet.
        and withdraws its request. One four-phase handshake carries every
        access, and its held registers have no reset.
      - ``test=reset_core``, ``test=reset_fabric``, ``test=reset_both``
-       (planned)
    * - R6
      - The head and tail pointers of a class queue are gated on push and pop.
        An ``rst_n`` alone, asserted while class 0 holds 17 words, never
@@ -77,7 +76,7 @@ not exist yet.
      - medium
      - A clock gate in front of a register bank with a reset value takes the
        synchronous reset into its enable.
-     - ``test=reset_core``, the four-state simulation after reset (planned)
+     - ``test=reset_core``, ``test=reset_both``, ``scripts/four_state_reset.py``
    * - R7
      - About ten credits are in flight when ``rst_n`` falls. Credits that
        arrive during the reset are lost, or added to a reloaded full count,
@@ -87,7 +86,7 @@ not exist yet.
        first cycle after it ends, and ``credit_return`` and
        ``replay_request`` are ignored meanwhile. The credit count, the
        sequence number and the ring restart from zero.
-     - ``test=reset_core`` (planned)
+     - ``test=reset_core``, ``test=reset_both``
    * - R8
      - West pins were kept only out of the north strip, but the shorter
        slices of the late-change outline move the north row down about
@@ -98,7 +97,8 @@ not exist yet.
      - The band grows to about 55 um (die about 420 x 280 um), the
        late-change outline is derived now, and west and east pins are placed
        only where both outlines have band, on M4 and M6.
-     - ``scripts/check_floorplan`` on both outlines (planned)
+     - ``scripts/check_floorplan.py`` on the first outline, and on the
+       late-change outline (planned)
    * - R9
      - Class 2 holds word A in its head register and nothing in its macro.
        Entry B is written to the macro in the cycle in which A is popped, and
@@ -107,14 +107,14 @@ not exist yet.
      - medium
      - The head register is refilled from the word written in the same cycle
        whenever the macro holds no older word.
-     - ``model/mqa_slot_pipeline.m``, ``test=queue`` (planned)
+     - ``model/mqa_slot_pipeline.m``, ``test=queue``
    * - S1
      - The skid buffer of the entry stage held one word, so a stall of two
        cycles or more lost an entry already accepted at the pin.
      - high
      - Two skid words, and ``entry{k}_ready`` high only while the slice
        holds at most one entry word.
-     - ``test=coalesce`` (planned)
+     - ``test=coalesce``
    * - S2
      - A shed notice carried the version of the queue word. After a
        replacement it named a superseded version, and the newest quote was
@@ -122,14 +122,14 @@ not exist yet.
      - high
      - A shed reads the bank with its pending clear, like a dispatch and
        including buffered writes, and the notice carries the newest version.
-     - ``test=shed``, ``model/mqa_slot_pipeline.m`` (planned)
+     - ``test=shed``, ``test=coalesce``, ``model/mqa_slot_pipeline.m``
    * - S3
      - The use of credits by resent words was not defined, so a replay could
        overflow the buffer of the matching engine or hang egress.
      - high
      - Every egress word, new or resent, spends one credit, and the engine
        returns one for every word it receives, discarded words included.
-     - ``test=replay``, ``model/mqa_messages.m`` (planned)
+     - ``test=replay``, ``model/mqa_messages.m``
    * - S4
      - A global-route limit of two thirds on M7 leaves the free third
        scattered, so the buses of the chip find no continuous track over the
@@ -138,7 +138,8 @@ not exist yet.
      - A fixed third of the M7 tracks is blocked over the full height for
        signals and supply landings, in both outlines, and left open in the
        LEF.
-     - ``scripts/check_floorplan`` (planned)
+     - ``scripts/check_floorplan.py`` on the first outline, and on the
+       late-change outline (planned)
    * - S5
      - An AHB write in the first ``hclk`` cycle after ``hresetn`` rises met
        the slave still in its internal reset and was dropped with an OKAY
@@ -147,7 +148,7 @@ not exist yet.
      - The address-phase register has no reset and records the phase.
        ``ahb_hreadyout`` stays low until the access is served after the
        reset ends.
-     - ``test=reset_fabric`` (planned)
+     - ``test=reset_fabric``, ``test=reset_both``
    * - S6
      - A replacement for a pending slot with another priority class left the
        class of the slot undefined.
@@ -155,4 +156,4 @@ not exist yet.
      - The class of the first entry holds until dispatch or shed, for
        queueing, shedding and the class field at egress. The class of a
        replacement is ignored.
-     - ``test=coalesce``, ``model/mqa_slot_pipeline.m`` (planned)
+     - ``test=coalesce``, ``test=queue``, ``model/mqa_slot_pipeline.m``

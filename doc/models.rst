@@ -382,8 +382,7 @@ Bench tests
 
 Every counterexample and every scenario that the models reach becomes a
 case of the top-level bench (:doc:`verification`). The bench selects its
-runs with ``+test=NAME``. A case with no run is marked as not yet in the
-bench.
+runs with ``+test=NAME``, and every case below has a run.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -393,22 +392,22 @@ bench.
      - Bench run
      - Note
    * - F1, ``engine_not_flushed``
-     - ``resets``, ``core_reset``
+     - ``reset_both``, ``reset_core``
      - both resets at minimum length with the engine returning credits late
        and through the link-down time
    * - ``no_forwarding``
      - ``coalesce``
      - a requote behind a pop of its bank, in every bank
    * - ``no_refill_bypass``
-     - ``coalesce``, ``queue_full``
+     - ``coalesce``, ``queue``
      - two series of one class leave in consecutive cycles
    * - ``no_clear_bypass``
      - ``coalesce``
      - requotes one, two and three cycles after the first quote
    * - ``forward_oldest``
-     - ``shed``
-     - reached only by random requotes racing sheds in one bank, with no
-       directed sequence
+     - ``shed``, ``coalesce``
+     - reached by requotes racing sheds in one bank (``shed``) and in every
+       bank of every slice (``coalesce``), with no directed sequence
    * - ``no_reject_turn``
      - ``coalesce``, ``shed``
      - one notice for every reject and shed. The three-cycle bound is
@@ -417,7 +416,7 @@ bench.
      - ``replay``
      - the replay goes before an update that waits for the next credit
    * - ``credit_kept_over_reset``
-     - ``core_reset``
+     - ``reset_core``
      - reset with credits held and in flight, grant delayed after link-up
    * - ``ring_not_restarted``
      - ``replay``
@@ -440,23 +439,23 @@ bench.
      - ``coalesce``
    * - R9, push into an empty class, push and pop at depth one and two
      - slot-store pipeline
-     - ``queue_full``
+     - ``queue``
    * - R4, reject waits for a shed notice, shed held back by a waiting
        reject
      - slot-store pipeline
      - ``coalesce``, ``shed``
    * - Replacement with a different class
      - both
-     - ``coalesce``, ``queue_full``
+     - ``coalesce``, ``queue``
    * - Class-queue-full reject
      - slot-store pipeline
-     - ``queue_full``
+     - ``queue``
    * - Push at full capacity with a pop of the class in the same cycle (D2)
      - slot-store pipeline, wider run
-     - not yet in the bench
+     - ``queue``
    * - Charge of a saturated bucket
      - slot-store pipeline
-     - not yet in the bench
+     - ``throttle``
    * - Replay requested during a replay
      - messages
      - ``replay``

@@ -1,0 +1,472 @@
+Verification
+============
+
+The top-level testbench ``cordoba_mqa_tb`` drives every port of
+``cordoba_mqa``, instantiated once as ``dut``, and judges the block only at
+its pins. Its expectations come from the :doc:`interface` specification and
+from the reference model in the package ``mqa_reference_model``. It never
+looks inside ``dut``, uses no DPI and writes no files. The slices are tested
+where they stand, through the top.
+
+Design of the bench
+-------------------
+
+The bench has four parts around the block.
+
+* Entry drivers offer words on each west port from a queue and hold
+  ``entry{k}_valid`` until the word is taken. Every entry carries a unique
+  entry reference and a unique bid price, so each notice and each egress
+  word can be traced back to one entry.
+* A matching-engine model grants credits when ``egress_link_up`` rises,
+  returns one credit a set number of cycles after each word it receives,
+  can withhold credits, grant extra ones and request replays.
+* An AHB-Lite master on ``hclk`` runs single and back-to-back transfers,
+  can stand in for a foreign slave's wait states, and drops its transfers
+  on a bus reset. ``ahb_hready`` is the slave's own ``ahb_hreadyout``, as
+  on a bus with one slave.
+* Monitors record every transfer, notice and egress word in the model and
+  check the pins in every cycle.
+
+The reference model keeps one record for each slice and one for the link.
+Because the specification leaves pipeline delays free, the slice model
+does not predict cycle by cycle. It collects what the pins show and, once
+the block has drained, reconciles the whole record against the rules of
+the specification. A rule that holds whatever the delays (versions,
+payloads, order, the class of a pending slot) is checked on every word.
+Where the outcome depends on timing, as in a requote that meets a pop, the
+model accepts either specified outcome and then holds the block to it.
+
+Checks
+------
+
+The slice model checks the following after each drain.
+
+* Every entry has exactly one outcome. A reject notice names an entry the
+  port took, comes once, in entry order, and carries the entry's class and
+  slot. An accepted entry gets the next version of its session.
+* Every update and shed names an accepted version of its own slot, with
+  that entry's prices and quantities. No version leaves twice, versions of
+  a slot leave in order, and the last version of every slot leaves.
+* The versions of a slot split into pending runs, each ending in the
+  version that left. The class at egress or in the shed notice is the
+  class of the run's first entry.
+* A class-queue-full reject never names a pending slot. Each class leaves
+  first in, first out. Arrival stamps rise in push order.
+* A shed leaves a class below the forced level, and only after its entry
+  has waited longer than ``STALE_AGE``.
+* Every throttle outcome matches a window of ``BUCKETS`` (12) buckets for
+  some phase of the bucket timer. A ``LIMIT`` write may take effect at any
+  entry from 8 cycles before its AHB access to the end of it.
+* Every ``WINDOW_TOTAL`` read that a run records equals the session's
+  window total at some cycle from 8 cycles before its access to the end of
+  it, for one phase of the bucket timer that explains all the reads of the
+  slice. A bucket holds at most 65,535 charges, and the total is their sum.
+
+The link model checks every egress word as it arrives. New words carry
+consecutive sequence numbers from 0 after link-up, and no word leaves
+without a credit. Credits count only while ``egress_link_up`` is high and
+stop at 255. Bits ``[255:239]`` are zero. After an accepted replay
+request, new words may leave only in the 4 cycles after it, and only if a
+credit was held. Resent words follow from the named start to the last word
+sent, with the replay flag set and otherwise equal to the first copy. The
+first resent word must leave within 6 cycles when credits are held.
+
+The pin monitors check the resets at rising clock edges. Edge 1 is the
+first rising ``clk`` edge after ``rst_n`` changes, and a value sampled at
+an edge is the one driven before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges sampled
+     - Check
+   * - from edge 4 after ``rst_n`` falls until it rises
+     - ``egress_link_up`` low
+   * - from edge 6 after ``rst_n`` falls until it rises
+     - ``entry{k}_ready``, ``notice{k}_valid`` and ``egress_valid`` low
+   * - edges 1 and 2 after ``rst_n`` rises
+     - ``egress_link_up`` and ``entry{k}_ready`` still low
+   * - edge 7 after ``rst_n`` rises
+     - ``egress_link_up`` high
+   * - edges 1 to 9 after ``rst_n`` rises
+     - each ``entry{k}_ready`` high at one of them at least
+   * - from the 4th ``hclk`` edge with ``hresetn`` low
+     - ``ahb_hreadyout`` high
+   * - from edge 8 of the initial reset on
+     - no control output unknown
+
+Running the bench
+-----------------
+
+You select a run with ``+test=NAME`` and a seed with ``+seed=N`` (1 when
+absent). The core clock period comes from ``+period_ns`` (1.176 ns when
+absent), and ``hclk`` runs at 2.5 ns with a phase drawn from the seed.
+Every run applies both clocks. A run prints its progress, ends with
+``BENCH PASS`` or prints ``BENCH FAIL`` and calls ``$error``, and stops
+itself after 60 us of simulated time (130 us in the ``throttle`` run).
+
+Build and run it with Verilator 5 from the project root.
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module cordoba_mqa_tb \
+       tb/mqa_reference_model.sv tb/cordoba_mqa_tb.sv rtl/*.sv rtl/macros/*.v
+   obj_dir/Vcordoba_mqa_tb +test=workload +seed=1 +period_ns=1.176
+
+Verilator needs a model of the ASAP7 clock-gate cell, which sign-off builds
+from the library. To start from a random state, add
+``+verilator+rand+reset+2 +verilator+seed+N``. The four-state run with the
+simulator is described in the tools folder.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 24 16
+
+   * - Run
+     - What it does and checks
+     - Specification
+     - Review
+   * - ``workload``
+     - Every port offers an entry every cycle for 3,000 cycles, mostly new
+       series with one requote of a recent series in eight. The engine
+       returns each credit 4 cycles after its word and grants 12 (d + 8).
+       Classes 0 and 1 shed after 300 and 600 cycles, and session 7 of
+       slice 3 has ``LIMIT`` 100. Checks every word and notice, the level
+       reaching 3, a ``SEQUENCE_LOW`` read in traffic and every counter.
+       Prints ``FIGURE egress_updates_per_cycle`` from cycle 300 to the
+       last offer (at least 0.99).
+     - Admission, Egress, Credits, Overload level
+     - R2
+   * - ``latency``
+     - One entry on each port into an idle block. Prints ``FIGURE
+       entry_to_egress_cycles``, the worst of the four, from the edge
+       that takes the entry to the edge that samples its egress word (at
+       most 13). A second quote of a series after it left is new, with
+       version 2.
+     - Entry ports, Egress
+     -
+   * - ``single_port``
+     - Port 2 alone offers a new series every cycle for 1,500 cycles. The
+       port must take an entry every cycle, the level must stay 0, and
+       ``FIGURE single_port_updates_per_cycle`` must reach 0.99.
+     - Entry ports, Overload level
+     - R2
+   * - ``throttle``
+     - Slice 0 takes back-to-back entries of one session against ``LIMIT``
+       5. Slice 1 runs one session every cycle while ``LIMIT`` is written
+       from 50 to 200 and then 120. Slice 2 runs two sessions through
+       16-cycle buckets so that their totals hover at their limits, with
+       the handles stepping through the banks. Slice 3 uses one-cycle
+       buckets and ``LIMIT`` 0. After a core reset, every session of every
+       slice is charged in runs of 1 to 7 cycles through 24 buckets of 32
+       cycles with ``LIMIT`` 0, so that every rollover cycle carries a
+       charge, and all 32 ``WINDOW_TOTAL`` registers are read during the
+       stream and as it drains. After a quiet window each must read 0.
+       Last, port 1 offers 65,600 entries of one session in one bucket
+       (``BUCKET_CYCLES`` 65,535, written again mid-stream to restart the
+       timer), and ``WINDOW_TOTAL`` must read 65,535. Checks every outcome
+       against the window.
+     - Throttle, Where requests meet
+     -
+   * - ``coalesce``
+     - Requotes 1, 2 and 3 cycles after a first quote, and all three, in
+       every bank of every slice, with credit and without, each with
+       another class. Two series of one bank followed by a requote, and two
+       of one class, which must leave in consecutive cycles. Sheds and
+       rejects contending on port 1. Entries and pops meeting in bank 0
+       until the port is held for two cycles or more. Then, in each bank of
+       every slice, class 0 heads are shed every cycle while new class 3
+       series and requotes of the same bank wait in its write buffer, and
+       every port must be held for two cycles or more. Without credit every
+       requote must coalesce.
+     - Coalescing and dispatch, Notices, Where requests meet
+     - R1, R3, R4, S1, S6
+   * - ``queue``
+     - Fills class 1 of slice 0 and class 0 of slice 3 to 128, then checks
+       two class-full rejects, a coalesce into a full class and
+       ``QUEUE_DEPTH``. Slice 0 then drains by strict priority. Class 3 of
+       slice 1 is pushed at depths 0 to 2 while one credit pops it, at 12
+       offsets. A full class of slice 2 is pushed around the pop that frees
+       a place, at 12 offsets.
+     - Coalescing and dispatch, Register map
+     - R9
+   * - ``shed``
+     - Stale heads in classes 0 to 2 at forced levels 0 to 3, with the
+       counts shed and ``QUEUE_DEPTH`` at each level. A slot replaced three
+       times and then shed. Rejects every cycle, then at random gaps,
+       against sheds every cycle on every port, and new series alternating
+       with rejects. Requotes at the stale age (1, 5 and 20 cycles) must
+       coalesce into the shed word. Requotes racing sheds in one bank. The
+       level falls on its own in quiet and rises from congestion, and sheds
+       follow at the natural level. Last, the level is followed at exact
+       window counts for ``OVERLOAD_WINDOW`` 61 and 62, idle (no congested
+       cycle) and with words held in the merger without credit (every cycle
+       congested). ``OVERLOAD_HIGH`` and ``OVERLOAD_LOW`` are set one
+       beyond, at and one short of the count, and the level must hold, or
+       step one way to 0 or 3.
+     - Overload and shedding, Notices, Overload level
+     - R4, S2
+   * - ``replay``
+     - Requests before any word is sent, and with fewer than 512 sent. A
+       replay that must go before an update waiting for a credit. Starts at
+       both ring boundaries after 720 words, at the next number and far
+       outside. A request replaced during a replay, a refused request
+       during one, a request in traffic. Credits exhausted and restored, a
+       replay from zero credit, and 300 extra credits of which 255 count.
+     - Replay, Credits
+     - S3
+   * - ``registers``
+     - Reset value of every mapped register and of unmapped addresses,
+       writes to every register, every writable register of the top and
+       of each slice read twice after writes to the others and again after
+       it is written back to its reset value, ERROR for byte, halfword,
+       doubleword and larger sizes, IDLE and SEQ transfers, back-to-back
+       transfers, a foreign slave's wait states, counters against events
+       of every kind, counter writes during events, and a counter wrap.
+     - Register interface, Register map
+     -
+   * - ``reset_core``
+     - ``rst_n`` alone for about 45 cycles in mid-traffic, with full queues,
+       credits in flight, an AHB write in flight and a replay request while
+       the link is down. Core registers answer ERROR during the reset. An
+       entry waits for the first ready cycle on every port, the engine
+       grants 30 cycles after link-up, and a core register is read as soon
+       as ``STATUS`` shows the core out of reset. Every writable register
+       is moved off its reset value before the reset, and after it every
+       register must read its reset value, or for counters and window
+       totals the count of the few entries since.
+     - Clocks and resets
+     - R5, R6, R7
+   * - ``reset_fabric``
+     - ``hresetn`` alone for 8 cycles, asserted in each of the first 14
+       data cycles of a core-register write and of a read, with traffic on
+       two ports. A write presented in the first ``hclk`` cycle after
+       ``hresetn`` rises must end OKAY and take effect. A cut write leaves
+       the old or the new value, whole.
+     - Clocks and resets, Register interface
+     - R5, S5
+   * - ``reset_both``
+     - Both resets together at their minimum lengths from time zero, then
+       36 rounds of both, ``rst_n`` alone and ``hresetn`` alone at minimum
+       length, asserted in each of 12 ``hclk`` cycles of a core-register
+       access with a seeded random offset and order. The engine returns
+       credits 12 cycles late and keeps returning them while the link is
+       down.
+     - Clocks and resets
+     - R5, R6, R7
+
+Model counterexamples
+---------------------
+
+Each counterexample of the Murphi models (:doc:`models`) is a step of a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Step
+   * - F1, credit pulse from before a core reset
+     - ``reset_both``, ``reset_core``
+     - resets at minimum length with credits returned late and through the
+       link-down time, and a grant delayed after link-up
+   * - Read ignores the write buffer
+     - ``coalesce``
+     - two series of one bank back to back, then a requote of the second
+   * - Refill always from the macro
+     - ``coalesce``, ``queue``
+     - two series of one class leave in consecutive cycles, and pushes at
+       depths 0 to 2 around a pop
+   * - Pending read misses the clear
+     - ``coalesce``
+     - requotes 1, 2 and 3 cycles after the first quote
+   * - Read takes the oldest buffered word
+     - ``shed``, ``coalesce``
+     - requotes racing sheds in one bank, and in every bank of every slice
+   * - Sheds picked while a reject waits
+     - ``coalesce``, ``shed``
+     - one notice for every reject and shed, with contention every cycle
+   * - Update sent before the replay
+     - ``replay``
+     - a replay with one credit before an update waiting for the next
+   * - Credit counter kept over a reset
+     - ``reset_core``
+     - no word leaves before the delayed grant after link-up
+   * - Ring not restarted at link-up
+     - ``replay``, ``reset_core``
+     - requests before any word is sent since link-up are refused
+
+The models' bound of three cycles from a reject to its notice is internal
+and is not checked at the pins.
+
+Results
+-------
+
+With the RTL of this revision, every run passes in Verilator with seed 1
+and with seeds 2 to 5, and every run passes four-state in the simulator.
+The sign-off bench check measures 7.4 s of CPU for the twelve runs
+together. The ``throttle`` run takes about 4.8 s of them, and its
+saturated bucket (65,600 cycles, 77 us of simulated time) about 4 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - ``egress_updates_per_cycle``
+     - at least 0.99
+     - 1.000
+   * - ``single_port_updates_per_cycle``
+     - at least 0.99
+     - 1.000
+   * - ``entry_to_egress_cycles``
+     - at most 13
+     - 9
+
+From a random start state (``+verilator+rand+reset+2``) every run passes
+with seeds 4, 9 and 28. With these seeds ``ahb_hreadyout`` stayed low
+through the first fabric reset until the AHB slave was changed.
+
+To see that the checks fail on a faulty block, 16 faults were planted one
+at a time in a copy of the RTL outside the repository, with the bench
+before the sweeps of the mutation section below were added. Each was
+caught by the runs listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Runs that failed
+   * - rollover compared before the subtraction
+     - ``throttle``
+   * - pop read ignores the youngest buffered word
+     - ``coalesce``, ``shed``
+   * - head refill never takes the word written in the same cycle
+     - eight runs
+   * - credit count kept over a core reset
+     - ``reset_core``, ``reset_both``
+   * - one sequence number skipped
+     - ten runs
+   * - replay starts one word late
+     - ``replay``, ``registers``
+   * - ring test one word too wide before 512 words
+     - ``replay``
+   * - waiting reject dropped in contention
+     - ``workload``, ``coalesce``, ``shed``
+   * - ERROR response in one cycle
+     - ``reset_core``, ``reset_both``
+   * - wrong reset value of ``OVERLOAD_HIGH``
+     - ``registers``
+   * - coalesce events not counted
+     - six runs
+   * - ready high with one skid word held
+     - ``coalesce``
+   * - overload level never rises
+     - ``workload``, ``shed``
+   * - heads shed three cycles early
+     - ``shed``
+   * - pending read misses the clear of the same cycle
+     - four runs
+   * - address phase lost in the first cycle after ``hresetn``
+     - ``reset_fabric``, ``reset_both``
+
+Mutation check
+--------------
+
+The sign-off mutation check draws 30 mutants over all modules and 20 in
+control logic from the RTL, and a mutant is caught when some run fails or
+hangs. The first check of this bench left ten survivors in the first draw
+and two in the second. Most sat in one slice, one session or one bank
+that the directed runs did not reach, so the runs now sweep every slice,
+session and bank where they touch one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Needed
+     - Before the sweeps
+     - With the sweeps
+   * - all modules
+     - 26 of 30
+     - 20
+     - 29
+   * - control logic
+     - 14 of 20
+     - 18
+     - 20
+
+In the check with the sweeps, one mutant of the first draw (the test
+enable of a clock gate stuck at 0) was set aside by rule, because it shows
+only in scan mode, and one was proved equivalent. Both were redrawn, and
+the new ones were caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor of the first check
+     - Caught now by
+   * - bucket 5 of session 2 in slice 2 held in reset
+     - ``throttle``, total not 0 after a quiet window
+   * - drop count of session 7 in slice 2 with bit 2 stuck at 0
+     - ``throttle``, total not 0 after a quiet window
+   * - charge in the rollover cycle lost (slice 3, session 7)
+     - ``throttle``, total not 0 after a quiet window
+   * - current bucket cleared at every charge (slice 3, session 6)
+     - ``throttle``, total not 0 after a quiet window
+   * - bucket charged only at rollover (slice 3, control draw)
+     - ``throttle``, no bucket phase explains the reads
+   * - a read of ``STALE_AGE[3]`` in slice 2 writes the held data
+     - ``registers``, second read differs
+   * - ``OVERLOAD_LOW`` bit 13 set by every write
+     - ``registers``, ``shed``
+   * - overload window count with bit 1 inverted
+     - ``shed``, level steps at exact counts
+   * - bank 2 of slice 3 forwards a buffered word of another slot
+     - ``coalesce``, wrong version and payload at egress
+   * - skid count of slice 2 never reaching two (control draw)
+     - ``coalesce``, entries lost in long stalls
+
+One survivor remains: in the notice unit of slice 1, the shed that is in
+its bank read is counted inverted when the unit decides whether another
+shed may be picked. It changes only how often a shed is picked while
+rejects and sheds contend for the notice port, and every shed still gets
+exactly one notice. The specification leaves the shed cycle and the delay
+to its notice free, so no check at the pins can tell the two apart.
+
+Each of the ten survivors in the table was also planted by hand in a copy
+of the RTL outside the repository, and the run listed failed on it. The
+saturated-bucket check was seen to fail on a copy whose bucket did not
+saturate.
+
+What is not covered
+-------------------
+
+* A charge of a saturated bucket is checked in one session of one slice
+  only, because each costs 77 us of simulated time. The compare of a
+  saturated window total with ``LIMIT`` is not checked.
+* Version wrap after 65,535 accepted entries of a session, and a replay
+  start whose low bits alias a number 65,536 back.
+* Exact timing inside the block. Throttle outcomes near a rollover are
+  checked only in runs without entry stalls, because a stall moves the
+  throttle cycle. The cycle in which a shed happens is bounded only from
+  below, and the cycle in which a ``LIMIT`` write takes effect only to its
+  access.
+* Strict priority between classes is checked only while a full slice
+  drains with no new entries. Round-robin fairness of the merger is not
+  checked.
+* Overload window counts between 0 and a full window. The bench checks the
+  level at exact counts only with no congested cycle and with every cycle
+  congested, because the pins cannot set a given number of congested
+  cycles in a window.
+* Register bits outside the documented fields, unaligned addresses and
+  real AHB bursts. ``ahb_hburst`` and ``ahb_hprot`` are only driven with
+  random values.
+* The order between a reject notice and a shed notice, and the delay from
+  an event to its notice, which the specification leaves free.
+* Scan. ``scan_en`` and ``scan_mode`` are held low, and the scan shift
+  simulation is a separate script.
