@@ -51,7 +51,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=single_port",
+      "+test=throttle",
+      "+test=coalesce",
+      "+test=queue",
+      "+test=shed",
+      "+test=replay",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/interface.rst",
