@@ -2,10 +2,14 @@
 include = "signoff/mqa_slice.limits.toml"
 design = "designs/mqa_slice.json"
 
+# Outline: base, or late for the late-change outline (-D outline=late)
+[vars]
+outline = "base"
+
 [files]
 synth = "build/flow_slice/synth/mqa_slice.v"
-def = "build/flow_slice/orfs/results/asap7/mqa_slice/base/6_final.def"
-gds = "build/flow_slice/orfs/results/asap7/mqa_slice/base/6_final.gds"
+def = "build/flow_slice/orfs/results/asap7/mqa_slice/$outline/6_final.def"
+gds = "build/flow_slice/orfs/results/asap7/mqa_slice/$outline/6_final.gds"
 
 [[mode]]
 name = "func"
