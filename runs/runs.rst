@@ -135,3 +135,36 @@ that decided something is named in the first column.
      - 0
      - 54.6%
      - as above
+   * - `007 <007_top_first_route.rst>`_
+     - 2026-12-25
+     - top, base, 440 x 293.5 um, first layout
+     - GDS, sign-off
+     - +134.5 at sign-off, +70.2 flat
+     - 0
+     - +8.9 at sign-off, +9.2 flat
+     - none short of tracks
+     - 0
+     - 79%
+     - tree balanced on the slice views, ring clocks apart, two inputs to be buffered
+   * - `007 <007_top_first_route.rst>`_
+     - 2026-12-25
+     - top, base, 440 x 293.5 um, rerun with the port buffers
+     - GDS
+     - +70.2 flat, +124.7 top alone
+     - 0
+     - +9.4 flat
+     - none short of tracks
+     - 0
+     - 79%
+     - inputs that reach logic get a buffer after global placement
+   * - `007 <007_top_first_route.rst>`_
+     - 2026-12-25
+     - top, late change, 440 x 275.89 um
+     - GDS
+     - +38.7 flat, +91.7 top alone
+     - 0
+     - +8.0 flat
+     - none short of tracks
+     - 0
+     - 79%
+     - as above

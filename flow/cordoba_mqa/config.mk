@@ -17,8 +17,19 @@ export ASAP7_USE_VT  = LVT RVT
 export SLICE_VIEWS    ?= $(MQA_ROOT)/build/flow_slice/views$(if $(filter late,$(FLOW_VARIANT)),_late)
 export SLICE_LEF      ?= $(SLICE_VIEWS)/mqa_slice.lef
 export SLICE_LIB      ?= $(SLICE_VIEWS)/mqa_slice_slow.lib
+export SLICE_FAST_LIB ?= $(SLICE_VIEWS)/mqa_slice_fast.lib
+export SLICE_GDS      ?= $(MQA_ROOT)/build/flow_slice/orfs/results/asap7/mqa_slice/$(FLOW_VARIANT)/6_final.gds
+RING_LIB               = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 export ADDITIONAL_LEFS = $(SLICE_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
-export ADDITIONAL_LIBS = $(SLICE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export ADDITIONAL_LIBS = $(SLICE_LIB) $(RING_LIB)
+export ADDITIONAL_GDS  = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# The ring macro has a typical view only, so that view stands in both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB) $(RING_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB) $(RING_LIB)
 
 # Floorplan
 export DIE_AREA            = 0 0 440 293.5
@@ -52,6 +63,21 @@ export MQA_SCAN_CHAINS    = clk {16 17 18} hclk {19}
 # Placement
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_hook.tcl
+
+# Clock tree
+# Repair waits for the hook, which hangs the ring macros on the register tree and reads the constraints again, so
+# that the port budgets count from the built tree. The slices' insertion delay comes from their views.
+export CTS_ARGS               = -root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L -max_skew 30
+export MIN_CLK_ROUTING_LAYER  = M4
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
+export MQA_SDC_FILE           = $(SDC_FILE)
+
+# Repair margins
+# Hold at the slice boundary reads a few ps worse in flat timing than against the slice's view.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,100 @@
+# Top clock tree completion and repair
+
+set block [ord::get_db_block]
+set core_clock [$block findBTerm clk]
+
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Tell whether a net reaches the core clock port through buffers and inverters alone
+proc reaches_core_clock {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Collect the ungated leaf buffers of the core register tree
+set leaves {}
+foreach net [$block getNets] {
+  set driver "NULL"
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$driver ne "NULL" && $flops > 0 && [regexp {^BUF} [[$driver getMaster] getName]] && [reaches_core_clock $net]} {
+    lappend leaves [list $driver {*}[centre_of [$driver getBBox]]]
+  }
+}
+puts "cts: [llength $leaves] ungated leaf buffers on the core clock"
+if {[llength $leaves] == 0} {
+  error "the core clock tree has no leaf buffer"
+}
+
+# Give each ring macro a buffer of its own at its clock pin, fed from the input of the nearest leaf
+# The ring then takes its clock with the registers beside it, not one leaf later.
+set ring_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach pin $::memory_clock_pins {
+  lassign $pin inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [centre_of [$iterm getBBox]] x y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block "ring_clock_$index"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $ring_buffer "ring_clock_buffer_$index"]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  $iterm connect $net
+  puts [format "cts: %s/%s on ring_clock_%d from %s, %.1f um away" $inst_name $pin_name $index [$feed getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Count port budgets from the built tree
+set ::clock_tree_built 1
+source $::env(MQA_SDC_FILE)
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency
+
+# Repair setup and hold against the tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
