@@ -20,6 +20,7 @@ ASAP7   := $(FLOW_HOME)/platforms/asap7
 TOP_SLICE_VIEWS ?= build/flow_slice/views$(if $(filter late,$(TOP_OUTLINE)),_late)
 SLICE_LEF       ?= $(TOP_SLICE_VIEWS)/mqa_slice.lef
 SLICE_LIB       ?= $(TOP_SLICE_VIEWS)/mqa_slice_slow.lib
+SLICE_FAST_LIB  ?= $(TOP_SLICE_VIEWS)/mqa_slice_fast.lib
 
 # Slow corner first, since the first library sets the units, then the macros
 TOP_LIBS := $(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
@@ -32,9 +33,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) \
            SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH)/cordoba_mqa.v) \
-           SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB))
+           SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB))
 
 .PHONY: top-synth top-place top-report top-image top-check top-check-bad
+.PHONY: top-cts top-grt top-route top-finish top-layout flat-timing flat-timing-bad
 
 # Slice views of the same outline, from a placed slice, when they are missing
 $(SLICE_LEF) $(SLICE_LIB) &:
@@ -79,5 +81,58 @@ top-check-bad: $(TOP_PLACED)
 	! openroad -python scripts/check_floorplan.py $(TOP_BUILD)/north_strip_pin.def $(TOP_CONFIG) \
 	  SLICE_LEF=$(abspath $(SLICE_LEF)) > $(TOP_BUILD)/north_strip_pin.log 2>&1
 	grep "pin band: FAIL.*entry0_valid at y 285" $(TOP_BUILD)/north_strip_pin.log
+
+# Clock tree, routing and finishing, each from the database of the stage before
+top-cts:
+	@echo "top: placement repair, detailed placement and clock tree of the $(TOP_OUTLINE) outline"
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	grep -E "^cts:|^worst slack|^tns" $(TOP_BUILD)/logs/asap7/cordoba_mqa/$(TOP_OUTLINE)/4_1_cts.log
+
+top-grt:
+	@echo "top: global route of the $(TOP_OUTLINE) outline"
+	$(TOP_ORFS) do-grt
+	grep -E "GRT-0096|GRT-0115|overflow" $(TOP_BUILD)/logs/asap7/cordoba_mqa/$(TOP_OUTLINE)/5_1_grt.log | tail -5
+
+top-route:
+	@echo "top: detailed route and filler cells of the $(TOP_OUTLINE) outline"
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E "DRT-0199|Number of violations" $(TOP_BUILD)/logs/asap7/cordoba_mqa/$(TOP_OUTLINE)/5_2_route.log | tail -3
+
+top-finish:
+	@echo "top: final report and GDS merge of the $(TOP_OUTLINE) outline"
+	$(TOP_ORFS) do-finish do-gds
+	test -s $(TOP_RESULTS)/6_final.def && test -s $(TOP_RESULTS)/6_final.gds
+
+top-layout: top-cts top-grt top-route top-finish
+
+# Flat timing of the routed top with every slice copy's routed netlist and parasitics
+SLICE_RESULTS_DIR ?= build/flow_slice/orfs/results/asap7/mqa_slice/$(TOP_OUTLINE)
+FLAT_CORNER_LIBS = $(foreach vt,LVT RVT,\
+                     $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                     $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                     $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                     $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                     $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+                   $(foreach name,fakeram_256x128 fakeregfile_128x64 fakeram7_256x256,$(ASAP7)/lib/NLDM/$(name).lib)
+
+FLAT_MODES ?= func
+
+flat-timing:
+	@mkdir -p $(TOP_BUILD)/flat
+	@for mode in $(FLAT_MODES); do \
+	  TOP_RESULTS=$(TOP_RESULTS) SLICE_RESULTS=$(SLICE_RESULTS_DIR) FLAT_MODE=$$mode \
+	  SLOW_LIBS="$(call FLAT_CORNER_LIBS,SS)" FAST_LIBS="$(call FLAT_CORNER_LIBS,FF)" \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(TOP_BUILD)/flat/$$mode.log 2>&1; \
+	  grep -E "^flat:|^worst slack|^tns" $(TOP_BUILD)/flat/$$mode.log; \
+	  grep -q "^flat: done" $(TOP_BUILD)/flat/$$mode.log || exit 1; \
+	done
+
+# Flat timing must fail on constraints that the routed top misses
+flat-timing-bad:
+	@mkdir -p $(TOP_BUILD)/flat
+	! TOP_RESULTS=$(TOP_RESULTS) SLICE_RESULTS=$(SLICE_RESULTS_DIR) FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing_tight.sdc \
+	  SLOW_LIBS="$(call FLAT_CORNER_LIBS,SS)" FAST_LIBS="$(call FLAT_CORNER_LIBS,FF)" \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(TOP_BUILD)/flat/tight.log 2>&1
+	grep "^flat: FAIL, func worst max slack -" $(TOP_BUILD)/flat/tight.log
 
 .DEFAULT_GOAL := $(TOP_SAVED_GOAL)
