@@ -32,10 +32,12 @@ step slice_layout make slice-layout
 step slice_views make slice-views
 step slice_signoff signoff run signoff/mqa_slice.toml -j 8
 
-# Top through placement on the routed slice's views
+# Top to GDS on the routed slice's views, then flat timing
 step top_place make top-place
 step top_check make top-check
-step top_signoff signoff run signoff/cordoba_mqa.toml -j 8
+step top_layout make top-layout
+step flat_timing make flat-timing FLAT_MODES="func shift"
+step top_signoff signoff run signoff/cordoba_mqa.toml -j 4
 
 # Own checks
 step own_checks make project-checks
