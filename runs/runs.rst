@@ -168,3 +168,14 @@ that decided something is named in the first column.
      - 0
      - 79%
      - as above
+   * - `008 <008_slice_signoff_pass.rst>`_
+     - 2026-12-25
+     - slice, base
+     - whole sign-off run
+     - +85.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 50.5%
+     - SIGNOFF PASS
