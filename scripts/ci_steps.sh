@@ -35,8 +35,8 @@ step slice_flow make slice-ci
 step slice_early signoff run signoff/mqa_slice.toml --early build/flow_slice/orfs/results/asap7/mqa_slice/base/3_place.def --out build/ci/signoff_slice_early
 step slice_floorplan openroad -python scripts/check_floorplan.py build/flow_slice/orfs/results/asap7/mqa_slice/base/3_place.def flow/mqa_slice/config.mk
 
-# Top on the slice's first abstract
-step slice_views make slice-views
+# Top on the placed slice's views
+step slice_views make slice-views SLICE_VIEW_STAGE=3_place
 step top_synth make top-synth
 step top_early signoff run signoff/cordoba_mqa.toml --early build/flow_top/synth_base/cordoba_mqa.v --out build/ci/signoff_top_early
 
