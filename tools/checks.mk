@@ -12,19 +12,18 @@ export SCAN_SIMULATE = poppy sim -nospecify --threads $(CHECK_THREADS) --timesca
 export RESET_SIMULATE = poppy sim --threads $(CHECK_THREADS) --seed 1 -f {files} --top {top}
 export RESET_SIMULATE_RANDOM = poppy sim --threads $(CHECK_THREADS) --seed 1 --two-state=random:$(RESET_START_SEED) --two-state-module {module} -f {files} --top {top}
 
-# Layouts and netlists under test
-CHECK_SLICE_RESULTS ?= build/flow_slice/orfs/results/asap7/mqa_slice/base
-CHECK_TOP_RESULTS   ?= build/flow_top/results/asap7/cordoba_mqa/base
-SCAN_SLICE_NETLIST  ?= $(CHECK_SLICE_RESULTS)/3_place.v
+# Routed layouts and netlists under test, of one outline
+CHECK_OUTLINE       ?= base
+CHECK_SLICE_RESULTS ?= build/flow_slice/orfs/results/asap7/mqa_slice/$(CHECK_OUTLINE)
+CHECK_TOP_RESULTS   ?= build/flow_top/results/asap7/cordoba_mqa/$(CHECK_OUTLINE)
+SCAN_SLICE_NETLIST  ?= $(CHECK_SLICE_RESULTS)/6_final.v
 SCAN_TOP_NETLIST    ?= $(CHECK_TOP_RESULTS)/6_final.v
-CHECK_SLICE_DB      ?= $(CHECK_SLICE_RESULTS)/3_place.odb
-CHECK_TOP_DB        ?= $(CHECK_TOP_RESULTS)/3_3_place_gp.def
-CHECK_SLICE_LEF     ?= $(CHECK_SLICE_RESULTS)/mqa_slice.lef
-CHECK_SLICE_LIB     ?= $(CHECK_SLICE_RESULTS)/mqa_slice.lib
-CHECK_SLICE_SPEF_SLOW ?=
-CHECK_SLICE_SPEF_FAST ?=
-CHECK_TOP_SPEF_SLOW   ?=
-CHECK_TOP_SPEF_FAST   ?=
+CHECK_SLICE_DB      ?= $(CHECK_SLICE_RESULTS)/6_final.odb
+CHECK_TOP_DB        ?= $(CHECK_TOP_RESULTS)/6_final.odb
+CHECK_SLICE_LEF     ?= build/flow_slice/views_$(CHECK_OUTLINE)/mqa_slice.lef
+CHECK_SLICE_LIB     ?= build/flow_slice/views_$(CHECK_OUTLINE)/mqa_slice_slow.lib
+CHECK_SLICE_SPEF    ?= $(CHECK_SLICE_RESULTS)/6_final.spef
+CHECK_TOP_SPEF      ?= $(CHECK_TOP_RESULTS)/6_final.spef
 
 # Kit views
 CHECK_CELL_LEFS = $(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef \
@@ -41,16 +40,16 @@ CHECK_MACRO_MODELS = --model tb/cells/ICGx1_ASAP7_75t_L.sv \
 # The layout as a database or a DEF
 check_layout = $(if $(filter %.def,$(1)),DEF_FILE=$(1) LEF_FILES="$(2)",ODB_FILE=$(1))
 
-.PHONY: scan-flush-slice scan-flush-top four-state-reset check-slvt check-clock project-checks project-checks-bad
+.PHONY: late-eq late-eq-bad scan-flush-slice scan-flush-top four-state-reset check-slvt check-clock project-checks project-checks-bad
 
 # Scan shift through every chain
 scan-flush-slice:
 	python3 scripts/scan_flush.py --top mqa_slice --netlist $(SCAN_SLICE_NETLIST) --chains 0-3 \
-	  $(CHECK_MACRO_MODELS) --out $(CHECK_BUILD)/scan_slice
+	  $(CHECK_MACRO_MODELS) --out $(CHECK_BUILD)/$(CHECK_OUTLINE)/scan_slice
 
 scan-flush-top:
 	python3 scripts/scan_flush.py --top cordoba_mqa --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_SLICE_NETLIST) \
-	  --chains 0-19 $(CHECK_MACRO_MODELS) --out $(CHECK_BUILD)/scan_top
+	  --chains 0-19 $(CHECK_MACRO_MODELS) --out $(CHECK_BUILD)/$(CHECK_OUTLINE)/scan_top
 
 # Control outputs after reset, from an unknown and from a random start
 four-state-reset:
@@ -70,18 +69,51 @@ check_clock_run = $(call check_layout,$(1),$(2)) SDC_FILE=$(3) CORNER=$(4) SPEF_
   -exit scripts/check_clock.tcl || { echo "CLOCK CHECK FAIL (exit $$?)"; exit 1; }
 
 check-clock:
-	@$(call check_clock_run,$(CHECK_SLICE_DB),$(CHECK_SLICE_LEFS),constraints/mqa_slice.sdc,slow,$(CHECK_SLICE_SPEF_SLOW),SS,$(CHECK_SLICE_MACRO_LIBS))
-	@$(call check_clock_run,$(CHECK_SLICE_DB),$(CHECK_SLICE_LEFS),constraints/mqa_slice.sdc,fast,$(CHECK_SLICE_SPEF_FAST),FF,$(CHECK_SLICE_MACRO_LIBS))
-	@$(call check_clock_run,$(CHECK_TOP_DB),$(CHECK_TOP_LEFS),constraints/cordoba_mqa.sdc,slow,$(CHECK_TOP_SPEF_SLOW),SS,$(CHECK_TOP_MACRO_LIBS))
-	@$(call check_clock_run,$(CHECK_TOP_DB),$(CHECK_TOP_LEFS),constraints/cordoba_mqa.sdc,fast,$(CHECK_TOP_SPEF_FAST),FF,$(CHECK_TOP_MACRO_LIBS))
+	@$(call check_clock_run,$(CHECK_SLICE_DB),$(CHECK_SLICE_LEFS),constraints/mqa_slice.sdc,slow,$(CHECK_SLICE_SPEF),SS,$(CHECK_SLICE_MACRO_LIBS))
+	@$(call check_clock_run,$(CHECK_SLICE_DB),$(CHECK_SLICE_LEFS),constraints/mqa_slice.sdc,fast,$(CHECK_SLICE_SPEF),FF,$(CHECK_SLICE_MACRO_LIBS))
+	@$(call check_clock_run,$(CHECK_TOP_DB),$(CHECK_TOP_LEFS),constraints/cordoba_mqa.sdc,slow,$(CHECK_TOP_SPEF),SS,$(CHECK_TOP_MACRO_LIBS))
+	@$(call check_clock_run,$(CHECK_TOP_DB),$(CHECK_TOP_LEFS),constraints/cordoba_mqa.sdc,fast,$(CHECK_TOP_SPEF),FF,$(CHECK_TOP_MACRO_LIBS))
+
+# Late-change netlists against the base ones, routed, at each level
+# eqcheck refuses inputs reached through a link and inputs in its own folder, so it runs in the real build folder with its inputs one level down.
+LATE_EQ = $(realpath $(dir $(CHECK_BUILD)))/$(notdir $(CHECK_BUILD))/late_eq
+LATE_EQ_SLICE_LIBS = $(call check_cell_libs,SS) $(CHECK_SLICE_MACRO_LIBS)
+LATE_EQ_TOP_LIBS   = $(call check_cell_libs,SS) build/flow_slice/views_base/mqa_slice_slow.lib $(CHECK_ASAP7)/lib/NLDM/fakeram7_256x256.lib
+late_eq_netlist = RESULTS_DIR=$(1) EQ_STAGE=6_final EQ_NETLIST=$(2) $(LAYPNR) -exit tools/eq_netlist.tcl > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }
+late_eq_run = cd $(1) && timeout $(CHECK_SECONDS) eqcheck in/$(3).v in/$(4).v --top $(2) $(foreach lib,$(5),--lib $(abspath $(lib))) \
+  $(foreach clock,$(6),--clock $(clock)) $(foreach name,$(7),--const $(name)=0) \
+  --report report.json --log eq.log --threads $(CHECK_THREADS) --wall 1800 > run.log 2>&1; \
+  status=$$?; grep -A5 "^EQUIVALENT\|^NOT-EQUIVALENT\|^NO" $(1)/run.log; \
+  if [ $$status -eq 0 ]; then echo "late-eq $(2): PASS"; else echo "late-eq $(2): FAIL (exit $$status)"; exit 1; fi
+
+late-eq:
+	rm -rf $(LATE_EQ) && mkdir -p $(LATE_EQ)/slice/in $(LATE_EQ)/top/in
+	$(call late_eq_netlist,build/flow_slice/orfs/results/asap7/mqa_slice/base,$(LATE_EQ)/slice/in/base.v)
+	$(call late_eq_netlist,build/flow_slice/orfs/results/asap7/mqa_slice/late,$(LATE_EQ)/slice/in/late.v)
+	@$(call late_eq_run,$(LATE_EQ)/slice,mqa_slice,base,late,$(LATE_EQ_SLICE_LIBS),clk,scan_en)
+	$(call late_eq_netlist,build/flow_top/results/asap7/cordoba_mqa/base,$(LATE_EQ)/top/in/base.v)
+	$(call late_eq_netlist,build/flow_top/results/asap7/cordoba_mqa/late,$(LATE_EQ)/top/in/late.v)
+	@$(call late_eq_run,$(LATE_EQ)/top,cordoba_mqa,base,late,$(LATE_EQ_TOP_LIBS),clk hclk,scan_en scan_mode)
+
+# Must fail: one gate of the late slice swapped
+late-eq-bad:
+	test -f $(LATE_EQ)/slice/in/late.v || { echo "run make late-eq first"; exit 1; }
+	mkdir -p $(LATE_EQ)/bad/in
+	cp $(LATE_EQ)/slice/in/base.v $(LATE_EQ)/bad/in/base.v
+	sed -f tests/cases/late_eq_swapped_gate.sed $(LATE_EQ)/slice/in/late.v > $(LATE_EQ)/bad/in/late.v
+	! cmp -s $(LATE_EQ)/slice/in/late.v $(LATE_EQ)/bad/in/late.v
+	@! ( $(call late_eq_run,$(LATE_EQ)/bad,mqa_slice,base,late,$(LATE_EQ_SLICE_LIBS),clk,scan_en) )
+	grep -q "^NOT-EQUIVALENT" $(LATE_EQ)/bad/run.log
+	@echo "late-eq-bad: the swapped gate was found"
 
 # Every check here that runs on the present layouts
-project-checks: scan-flush-slice four-state-reset check-slvt check-clock
+project-checks: scan-flush-slice scan-flush-top four-state-reset check-slvt check-clock
 
 # Each check here must fail on its bad input
 project-checks-bad:
 	mkdir -p $(CHECK_BUILD)/bad
-	sed -f tests/cases/scan_flush_stuck_enable.sed $(SCAN_SLICE_NETLIST) > $(CHECK_BUILD)/bad/stuck_enable.v
+	sed -f tests/cases/scan_flush_stuck_enable.sed $(CHECK_SLICE_RESULTS)/3_place.v > $(CHECK_BUILD)/bad/stuck_enable.v
 	! python3 scripts/scan_flush.py --top mqa_slice --netlist $(CHECK_BUILD)/bad/stuck_enable.v --chains 0-3 \
 	  $(CHECK_MACRO_MODELS) --out $(CHECK_BUILD)/bad/scan_slice > $(CHECK_BUILD)/bad/scan_flush.log
 	grep "^chain [0-3]: .*: FAIL$$" $(CHECK_BUILD)/bad/scan_flush.log

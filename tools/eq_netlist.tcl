@@ -1,6 +1,10 @@
-# Placed netlist for the equivalence check
+# Netlist for the equivalence check
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage 3_place
+if {[info exists ::env(EQ_STAGE)]} {
+  set stage $::env(EQ_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Drop the scan outputs, which the RTL reference leaves out
 set block [ord::get_db_block]

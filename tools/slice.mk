@@ -90,7 +90,7 @@ slice-image:
 
 # Abstract and timing views of the slice, routed unless SLICE_VIEW_STAGE names another stage, one session a view
 # With several corners loaded in one session, a model takes the slow clock to output at every corner.
-SLICE_VIEWS := $(SLICE_BUILD)/views$(SLICE_SUFFIX)
+SLICE_VIEWS := $(SLICE_BUILD)/views_$(SLICE_OUTLINE)
 slice_corner_libs = $(foreach vt,$(SLICE_VT_TAGS),\
   $(SLICE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(SLICE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \

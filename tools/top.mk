@@ -17,7 +17,7 @@ LAYPNR  ?= /usr/local/bin/laypnr
 ASAP7   := $(FLOW_HOME)/platforms/asap7
 
 # Slice views of the same outline
-TOP_SLICE_VIEWS ?= build/flow_slice/views$(if $(filter late,$(TOP_OUTLINE)),_late)
+TOP_SLICE_VIEWS ?= build/flow_slice/views_$(TOP_OUTLINE)
 SLICE_LEF       ?= $(TOP_SLICE_VIEWS)/mqa_slice.lef
 SLICE_LIB       ?= $(TOP_SLICE_VIEWS)/mqa_slice_slow.lib
 SLICE_FAST_LIB  ?= $(TOP_SLICE_VIEWS)/mqa_slice_fast.lib
@@ -122,9 +122,9 @@ flat-timing:
 	@for mode in $(FLAT_MODES); do \
 	  TOP_RESULTS=$(TOP_RESULTS) SLICE_RESULTS=$(SLICE_RESULTS_DIR) FLAT_MODE=$$mode \
 	  SLOW_LIBS="$(call FLAT_CORNER_LIBS,SS)" FAST_LIBS="$(call FLAT_CORNER_LIBS,FF)" \
-	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(TOP_BUILD)/flat/$$mode.log 2>&1; \
-	  grep -E "^flat:|^worst slack|^tns" $(TOP_BUILD)/flat/$$mode.log; \
-	  grep -q "^flat: done" $(TOP_BUILD)/flat/$$mode.log || exit 1; \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(TOP_BUILD)/flat/$(TOP_OUTLINE)_$$mode.log 2>&1; \
+	  grep -E "^flat:|^worst slack|^tns" $(TOP_BUILD)/flat/$(TOP_OUTLINE)_$$mode.log; \
+	  grep -q "^flat: done" $(TOP_BUILD)/flat/$(TOP_OUTLINE)_$$mode.log || exit 1; \
 	done
 
 # Flat timing must fail on constraints that the routed top misses
