@@ -46,10 +46,11 @@ floorplan-check:
 model:
 	bash model/run.sh
 
-# Sums of the levels' own figures
+# Sums of the levels' own figures, in both outlines
 ir-total:
-	python3 scripts/ir_total.py
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_base/report.json --top build/signoff/cordoba_mqa_base/report.json
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_late/report.json --top build/signoff/cordoba_mqa_late/report.json
 
 # Own checks on their bad inputs
-checks-bad: project-checks-bad top-check-bad
+checks-bad: project-checks-bad top-check-bad late-eq-bad
 	! python3 scripts/ir_total.py --slice tests/cases/ir_total_over_slice.json --top tests/cases/ir_total_over_top.json

@@ -57,7 +57,7 @@ them is an estimate. You make them with:
 
    make slice-views slice-views-late
 
-They are written to ``build/flow_slice/views`` (base) and
+They are written to ``build/flow_slice/views_base`` (base) and
 ``build/flow_slice/views_late`` (late change).
 
 Outlines

@@ -145,7 +145,7 @@ Views for the top
 -----------------
 
 The top is placed on an abstract and three timing views of the placed slice,
-one set for each outline (``build/flow_slice/views`` and
+one set for each outline (``build/flow_slice/views_base`` and
 ``build/flow_slice/views_late``). The abstract has the slice's pins on its
 south edge on M5, its supply pins on M6, and every layer that the slice uses
 blocked over the whole slice. The timing views are written from the layout

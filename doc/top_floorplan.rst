@@ -490,7 +490,7 @@ The top's make targets stand in ``tools/top.mk``, which also names the
 synthesis and layout programs. Run them from the project's root.
 ``TOP_OUTLINE`` is ``base`` or ``late``, and ``SLICE_LEF`` and ``SLICE_LIB``
 name the slice's LEF and slow Liberty view of the same outline (by default in
-``build/flow_slice/views`` for the base and ``build/flow_slice/views_late`` for
+``build/flow_slice/views_base`` for the base and ``build/flow_slice/views_late`` for
 the late change).
 
 .. code-block:: sh

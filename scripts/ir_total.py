@@ -46,8 +46,8 @@ def read_drops(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Add the static IR drop of the slice and the top")
-    parser.add_argument("--slice", default="build/signoff/mqa_slice/report.json")
-    parser.add_argument("--top", default="build/signoff/cordoba_mqa/report.json")
+    parser.add_argument("--slice", default="build/signoff/mqa_slice_base/report.json")
+    parser.add_argument("--top", default="build/signoff/cordoba_mqa_base/report.json")
     arguments = parser.parse_args()
 
     # Read both levels

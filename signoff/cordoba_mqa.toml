@@ -1,11 +1,15 @@
 # Top level sign-off
-include = ["signoff/cordoba_mqa.limits.toml", "flow/cordoba_mqa/power_sources_base.toml"]
+include = ["signoff/cordoba_mqa.limits.toml", "flow/cordoba_mqa/power_sources_$outline.toml"]
 design = "design.json"
 
+# Outline: base, or late for the late-change outline (-D outline=late)
+[vars]
+outline = "base"
+
 [files]
-synth = "build/flow_top/synth_base/cordoba_mqa.v"
-def = "build/flow_top/results/asap7/cordoba_mqa/base/6_final.def"
-gds = "build/flow_top/results/asap7/cordoba_mqa/base/6_final.gds"
+synth = "build/flow_top/synth_$outline/cordoba_mqa.v"
+def = "build/flow_top/results/asap7/cordoba_mqa/$outline/6_final.def"
+gds = "build/flow_top/results/asap7/cordoba_mqa/$outline/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -42,9 +46,10 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "mqa_slice"
-lef = "build/flow_slice/views/mqa_slice.lef"
-gds = "build/flow_slice/orfs/results/asap7/mqa_slice/base/6_final.gds"
-lib = { slow = "build/flow_slice/views/mqa_slice_slow.lib", typical = "build/flow_slice/views/mqa_slice_typical.lib", fast = "build/flow_slice/views/mqa_slice_fast.lib" }
+lef = "build/flow_slice/views_$outline/mqa_slice.lef"
+gds = "build/flow_slice/orfs/results/asap7/mqa_slice/$outline/6_final.gds"
+lib = { slow = "build/flow_slice/views_$outline/mqa_slice_slow.lib", typical = "build/flow_slice/views_$outline/mqa_slice_typical.lib", fast = "build/flow_slice/views_$outline/mqa_slice_fast.lib" }
+report = "build/signoff/mqa_slice_$outline"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -14,7 +14,7 @@ export CORNER        = WC
 export ASAP7_USE_VT  = LVT RVT
 
 # Slice abstract and ring macros
-export SLICE_VIEWS    ?= $(MQA_ROOT)/build/flow_slice/views$(if $(filter late,$(FLOW_VARIANT)),_late)
+export SLICE_VIEWS    ?= $(MQA_ROOT)/build/flow_slice/views_$(FLOW_VARIANT)
 export SLICE_LEF      ?= $(SLICE_VIEWS)/mqa_slice.lef
 export SLICE_LIB      ?= $(SLICE_VIEWS)/mqa_slice_slow.lib
 export SLICE_FAST_LIB ?= $(SLICE_VIEWS)/mqa_slice_fast.lib
