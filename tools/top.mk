@@ -105,6 +105,12 @@ top-finish:
 
 top-layout: top-cts top-grt top-route top-finish
 
+# Scan links and hold buffers of the routed top
+.PHONY: trace-scan-links
+trace-scan-links:
+	DB=$(TOP_RESULTS)/6_final.odb $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/trace_scan_links.tcl \
+	  | grep -E "^(scan links|hold buffers)"
+
 # Flat timing of the routed top with every slice copy's routed netlist and parasitics
 SLICE_RESULTS_DIR ?= build/flow_slice/orfs/results/asap7/mqa_slice/$(TOP_OUTLINE)
 FLAT_CORNER_LIBS = $(foreach vt,LVT RVT,\
