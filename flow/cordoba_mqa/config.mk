@@ -55,10 +55,12 @@ export PDN_TCL                = $(TOP_FLOW)/pdn.tcl
 export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW)/supply_rc.tcl
 
 # Scan
-# The top's flops are swapped after the floorplan and stitched by location after global placement, by the slice's
-# scripts. Chains never mix the two clocks.
+# The top's flops are swapped after the floorplan and stitched after global placement, by the slice's scripts.
+# Chains never mix the two clocks, and each chain takes the flops behind one clock gate in a row, because links
+# between differently gated branches took 4,152 of the 4,284 buffers on the scan paths.
 export POST_FLOORPLAN_TCL = $(MQA_ROOT)/flow/mqa_slice/scan_swap.tcl
 export MQA_SCAN_CHAINS    = clk {16 17 18} hclk {19}
+export MQA_SCAN_ORDER     = gate
 
 # Placement
 export PLACE_DENSITY         = 0.60

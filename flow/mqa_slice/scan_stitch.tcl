@@ -108,6 +108,64 @@ proc clock_source {inst} {
   return ""
 }
 
+# Find the clock gate nearest a flop, or the port where no gate is on the way
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return port
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Order a chain's flops gate group by gate group, each group in a snake
+# Consecutive flops behind different clock gates see the skew between the gated branches, which costs hold
+# buffers on the scan path, so a chain crosses from one group to the next only once.
+proc order_by_gate {flops upwards row_band} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [clock_gate_of $inst] $inst
+  }
+  set placed {}
+  dict for {gate members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [centre $inst] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    set count [llength $members]
+    lappend placed [list [expr {$x / $count}] [expr {$y / $count}] $members]
+  }
+  set placed [lsort -integer -index 1 [lsort -integer -index 0 $placed]]
+  if {!$upwards} {
+    set placed [lreverse $placed]
+  }
+  set result {}
+  foreach group $placed {
+    set result [concat $result [snake [lindex $group 2] $upwards $row_band]]
+  }
+  return $result
+}
+
 # Sort the scan flops by clock port
 set flops_by_clock {}
 foreach inst [$block getInsts] {
@@ -124,6 +182,15 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set first_pin [lindex [[$block findBTerm "scan_in\[[lindex $::env(MQA_SCAN_CHAINS) 1 0]\]"] getBPins] 0]
 set pins_south [expr {[[lindex [$first_pin getBoxes] 0] yMin] < ([$die yMin] + [$die yMax]) / 2}]
+
+# Order each chain by location alone, or gate group by gate group
+set scan_order location
+if {[info exists ::env(MQA_SCAN_ORDER)]} {
+  set scan_order $::env(MQA_SCAN_ORDER)
+}
+if {$scan_order ni {location gate}} {
+  error "MQA_SCAN_ORDER is '$scan_order', not location or gate"
+}
 
 dict for {clock chains} $::env(MQA_SCAN_CHAINS) {
   if {![dict exists $flops_by_clock $clock]} {
@@ -147,8 +214,13 @@ dict for {clock chains} $::env(MQA_SCAN_CHAINS) {
 
     # Run away from the pins in the west half of the strip and back in the east half, so both ends are near them
     set half [expr {[llength $strip] / 2}]
-    set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] $pins_south $row_band] \
-      [snake [lrange $strip $half end] [expr {!$pins_south}] $row_band]]
+    set west [lrange $strip 0 [expr {$half - 1}]]
+    set east [lrange $strip $half end]
+    if {$scan_order eq "gate"} {
+      set order [concat [order_by_gate $west $pins_south $row_band] [order_by_gate $east [expr {!$pins_south}] $row_band]]
+    } else {
+      set order [concat [snake $west $pins_south $row_band] [snake $east [expr {!$pins_south}] $row_band]]
+    }
 
     # Never end a chain on a synchronizer's first stage, since its capture is not settled at the shift edge
     if {[string match *first_stage* [[lindex $order end] getName]]} {
@@ -181,7 +253,7 @@ dict for {clock chains} $::env(MQA_SCAN_CHAINS) {
     lassign [centre [lindex $order end]] x y
     add_buffer "scan_out_buffer_$chain" $port_buffer $previous $tail_net $x $y
 
-    puts "Scan chain $chain on $clock: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    puts "Scan chain $chain on $clock, by $scan_order: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
   }
 }
 
