@@ -29,8 +29,8 @@ signoff:
 
 # Sign-off groups that need only the sources
 lock-bench:
-	signoff run signoff/mqa_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mqa_slice.bench
-	signoff run signoff/cordoba_mqa.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cordoba_mqa.bench
+	signoff run signoff/mqa_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/mqa_slice.bench
+	signoff run signoff/cordoba_mqa.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cordoba_mqa.bench
 
 # Constraints and taps of every level before routing
 early:
@@ -48,9 +48,14 @@ model:
 
 # Sums of the levels' own figures, in both outlines
 ir-total:
-	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_base/report.json --top build/signoff/cordoba_mqa_base/report.json
-	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_late/report.json --top build/signoff/cordoba_mqa_late/report.json
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_base/report.json --top build/signoff/cordoba_mqa_base/report.json \
+	  --top-grid build/signoff/cordoba_mqa_base/ir
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_late/report.json --top build/signoff/cordoba_mqa_late/report.json \
+	  --top-grid build/signoff/cordoba_mqa_late/ir
 
 # Own checks on their bad inputs
 checks-bad: project-checks-bad top-check-bad late-eq-bad
 	! python3 scripts/ir_total.py --slice tests/cases/ir_total_over_slice.json --top tests/cases/ir_total_over_top.json
+	! python3 scripts/ir_total.py --slice tests/cases/ir_grid_over/slice.json --top tests/cases/ir_grid_over/report.json \
+	  --top-grid tests/cases/ir_grid_over > build/ir_grid_over.log
+	grep "^IR total: VDD of the top's own grid is over its share" build/ir_grid_over.log
