@@ -1,16 +1,31 @@
 name,figure,value
-mqa_slice,bench_egress_updates_per_cycle,1
-mqa_slice,bench_entry_to_egress_cycles,9
-mqa_slice,bench_single_port_updates_per_cycle,1
-mqa_slice,cell_area_um2,4117.74
-mqa_slice,core_area_um2,21749.7
-mqa_slice,die_area_um2,22411.6
-mqa_slice,excepted_endpoints,0
-mqa_slice,exceptions,4
-mqa_slice,hold_slack_ns,0.008936
-mqa_slice,period_ns,1.176
-mqa_slice,power_mw,50.9057
-mqa_slice,setup_slack_ns,0.085783
-mqa_slice,synth_cells,19575
-mqa_slice,timed_endpoints,26606
-mqa_slice,wire_length_um,239794
+mqa_slice-base,bench_egress_updates_per_cycle,1
+mqa_slice-base,bench_entry_to_egress_cycles,9
+mqa_slice-base,bench_single_port_updates_per_cycle,1
+mqa_slice-base,cell_area_um2,4117.74
+mqa_slice-base,core_area_um2,21749.7
+mqa_slice-base,die_area_um2,22411.6
+mqa_slice-base,excepted_endpoints,0
+mqa_slice-base,exceptions,4
+mqa_slice-base,hold_slack_ns,0.008936
+mqa_slice-base,period_ns,1.176
+mqa_slice-base,power_mw,50.9057
+mqa_slice-base,setup_slack_ns,0.085783
+mqa_slice-base,synth_cells,19575
+mqa_slice-base,timed_endpoints,26606
+mqa_slice-base,wire_length_um,239794
+mqa_slice-late,bench_egress_updates_per_cycle,1
+mqa_slice-late,bench_entry_to_egress_cycles,9
+mqa_slice-late,bench_single_port_updates_per_cycle,1
+mqa_slice-late,cell_area_um2,4118.09
+mqa_slice-late,core_area_um2,20112.1
+mqa_slice-late,die_area_um2,20755.4
+mqa_slice-late,excepted_endpoints,0
+mqa_slice-late,exceptions,4
+mqa_slice-late,hold_slack_ns,0.007598
+mqa_slice-late,period_ns,1.176
+mqa_slice-late,power_mw,51.192
+mqa_slice-late,setup_slack_ns,0.096275
+mqa_slice-late,synth_cells,19575
+mqa_slice-late,timed_endpoints,26606
+mqa_slice-late,wire_length_um,252137

@@ -1,6 +1,7 @@
 # Top level sign-off
 include = ["signoff/cordoba_mqa.limits.toml", "flow/cordoba_mqa/power_sources_$outline.toml"]
 design = "design.json"
+name = "cordoba_mqa-$outline"
 
 # Outline: base, or late for the late-change outline (-D outline=late)
 [vars]

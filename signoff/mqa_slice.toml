@@ -1,6 +1,7 @@
 # Slice partition sign-off
 include = "signoff/mqa_slice.limits.toml"
 design = "designs/mqa_slice.json"
+name = "mqa_slice-$outline"
 
 # Outline: base, or late for the late-change outline (-D outline=late)
 [vars]
