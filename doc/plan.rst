@@ -764,6 +764,9 @@ rules they cover and what is not covered are listed in :doc:`verification`.
 Status
 ------
 
-The RTL is not frozen. RTL freeze has not been declared, so coverage is not
-yet part of the checks on every landing, and the outline has not yet joined
-the locked sign-off limits.
+The RTL is frozen at commit ``6b3ccbf``, the last change to ``rtl/``. From
+then on an RTL change needs a reason from a sign-off report, a review or a
+failing test, and a record in ``runs/``. Line and branch coverage of at
+least 90% at both levels is part of the checks on every landing from the
+freeze on. The late-change outline is built from the same RTL, and its
+netlists at both levels are proved equal to the base ones.

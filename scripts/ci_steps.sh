@@ -26,9 +26,9 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF " "$log" || true
 }
 
-# Sign-off groups that need only the sources
-step slice_bench signoff run signoff/mqa_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_slice_bench
-step top_bench signoff run signoff/cordoba_mqa.toml --only lock,design,bench,mutants --out build/ci/signoff_top_bench
+# Sign-off groups that need only the sources, coverage from RTL freeze on
+step slice_bench signoff run signoff/mqa_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_slice_bench
+step top_bench signoff run signoff/cordoba_mqa.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_bench
 
 # Slice through placement, with its checks and equivalence
 step slice_flow make slice-ci
