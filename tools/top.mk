@@ -35,7 +35,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH)/cordoba_mqa.v) \
            SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB))
 
-.PHONY: top-synth top-place top-report top-image top-check top-check-bad
+.PHONY: top-synth top-place top-report top-image top-image-routed top-check top-check-bad
 .PHONY: top-cts top-grt top-route top-finish top-layout flat-timing flat-timing-bad
 
 # Slice views of the same outline, from a placed slice, when they are missing
@@ -71,6 +71,13 @@ top-image: $(TOP_PLACED)
 	QT_QPA_PLATFORM=offscreen LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" DEF=$(TOP_PLACED) \
 	IMAGE=$(TOP_BUILD)/top_place$(if $(filter late,$(TOP_OUTLINE)),_late).png \
 	openroad -no_init -exit flow/cordoba_mqa/save_image.tcl
+
+top-image-routed:
+	QT_QPA_PLATFORM=offscreen LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" DEF=$(TOP_RESULTS)/6_final.def \
+	IMAGE=$(TOP_BUILD)/top_routed$(if $(filter late,$(TOP_OUTLINE)),_late).png \
+	openroad -no_init -exit flow/cordoba_mqa/save_image.tcl
+	$(PYTHON_EXE) scripts/scale_image.py $(TOP_BUILD)/top_routed$(if $(filter late,$(TOP_OUTLINE)),_late).png \
+	  $(TOP_BUILD)/top_routed$(if $(filter late,$(TOP_OUTLINE)),_late)_900.png 900
 
 top-check: $(TOP_PLACED)
 	openroad -python scripts/check_floorplan.py $(TOP_PLACED) $(TOP_CONFIG) SLICE_LEF=$(abspath $(SLICE_LEF))
