@@ -112,6 +112,33 @@ top-finish:
 
 top-layout: top-cts top-grt top-route top-finish
 
+# Abstract and timing views of the routed top, one session a view
+# With several corners loaded in one session, a model takes the slow clock to output at every corner.
+TOP_VIEWS := $(TOP_BUILD)/views_$(TOP_OUTLINE)
+top_corner_libs = $(call FLAT_CORNER_LIBS,$(1)) $(TOP_SLICE_VIEWS)/mqa_slice_$(2).lib
+top_view = VIEW=$(1) VIEW_DIR=$(TOP_VIEWS) VIEW_LIBS="$(call top_corner_libs,$(2),$(3))" RESULTS_DIR=$(TOP_RESULTS) \
+  SDC_FILE=$(abspath $(TOP_SDC)) $(LAYPNR) -threads $(TOP_THREADS) -exit flow/cordoba_mqa/write_views.tcl \
+  > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
+
+.PHONY: top-views
+top-views:
+	@echo "top: views of the routed $(TOP_OUTLINE) outline in $(TOP_VIEWS)"
+	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
+	$(call top_view,lef,SS,slow)
+	$(call top_view,slow,SS,slow)
+	$(call top_view,typical,TT,typical)
+	$(call top_view,fast,FF,fast)
+	grep -c "^ *PIN " $(TOP_VIEWS)/cordoba_mqa.lef
+	python3 scripts/check_abstract_m7.py $(TOP_VIEWS)/cordoba_mqa.lef $(TOP_VIEWS)/reserved_m7.txt
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/
+
+# The abstract check must fail on an abstract with an M7 wire in a reserved group
+.PHONY: top-views-bad
+top-views-bad:
+	! python3 scripts/check_abstract_m7.py tests/cases/abstract_m7_closed.lef tests/cases/abstract_m7_groups.txt \
+	  > $(TOP_BUILD)/abstract_m7_closed.log
+	grep "^abstract M7 check: 1 M7 rectangles reach into reserved groups" $(TOP_BUILD)/abstract_m7_closed.log
+
 # Scan links and hold buffers of the routed top
 .PHONY: trace-scan-links
 trace-scan-links:
