@@ -12,12 +12,13 @@ include tools/checks.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: help ci lock-bench early floorplan-check model signoff ir-total checks-bad
+.PHONY: help ci lock-bench early floorplan-check model signoff views ir-total checks-bad
 
 help:
 	@echo "make ci          the checks of every landing (README, Testing)"
 	@echo "make model       the Murphi models of the messages and the slot-store pipeline"
 	@echo "make signoff     every level from a clean checkout, then the sign-off command and the own checks"
+	@echo "make views       the hand-off views of both levels in both outlines, once both are routed"
 
 # Checks of every landing
 ci:
@@ -26,6 +27,13 @@ ci:
 # Every level rebuilt, then the sign-off command and the own checks
 signoff:
 	bash scripts/signoff_steps.sh
+
+# Hand-off views of both levels in both outlines
+views:
+	$(MAKE) slice-views SLICE_OUTLINE=base
+	$(MAKE) slice-views SLICE_OUTLINE=late
+	$(MAKE) top-views TOP_OUTLINE=base
+	$(MAKE) top-views TOP_OUTLINE=late
 
 # Sign-off groups that need only the sources
 lock-bench:
@@ -54,7 +62,7 @@ ir-total:
 	  --top-grid build/signoff/cordoba_mqa_late/ir
 
 # Own checks on their bad inputs
-checks-bad: project-checks-bad top-check-bad late-eq-bad
+checks-bad: project-checks-bad top-check-bad top-views-bad late-eq-bad
 	! python3 scripts/ir_total.py --slice tests/cases/ir_total_over_slice.json --top tests/cases/ir_total_over_top.json
 	! python3 scripts/ir_total.py --slice tests/cases/ir_grid_over/slice.json --top tests/cases/ir_grid_over/report.json \
 	  --top-grid tests/cases/ir_grid_over > build/ir_grid_over.log
