@@ -50,7 +50,7 @@ name = "mqa_slice"
 lef = "build/flow_slice/views_$outline/mqa_slice.lef"
 gds = "build/flow_slice/orfs/results/asap7/mqa_slice/$outline/6_final.gds"
 lib = { slow = "build/flow_slice/views_$outline/mqa_slice_slow.lib", typical = "build/flow_slice/views_$outline/mqa_slice_typical.lib", fast = "build/flow_slice/views_$outline/mqa_slice_fast.lib" }
-report = "build/signoff/mqa_slice_$outline"
+report = "build/signoff/mqa_slice_$outline/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
