@@ -97,8 +97,8 @@ not exist yet.
      - The band grows to about 55 um (die about 420 x 280 um), the
        late-change outline is derived now, and west and east pins are placed
        only where both outlines have band, on M4 and M6.
-     - ``scripts/check_floorplan.py`` on the first outline, and on the
-       late-change outline (planned)
+     - ``scripts/check_floorplan.py`` on both outlines, and
+       ``scripts/check_abstract_m7.py`` on the top's abstract of each
    * - R9
      - Class 2 holds word A in its head register and nothing in its macro.
        Entry B is written to the macro in the cycle in which A is popped, and
@@ -138,8 +138,8 @@ not exist yet.
      - A fixed third of the M7 tracks is blocked over the full height for
        signals and supply landings, in both outlines, and left open in the
        LEF.
-     - ``scripts/check_floorplan.py`` on the first outline, and on the
-       late-change outline (planned)
+     - ``scripts/check_floorplan.py`` on both outlines, and
+       ``scripts/check_abstract_m7.py`` on the top's abstract of each
    * - S5
      - An AHB write in the first ``hclk`` cycle after ``hresetn`` rises met
        the slave still in its internal reset and was dropped with an OKAY

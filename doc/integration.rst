@@ -13,9 +13,10 @@ east pins and the same M7 reservation.
 Deliverables
 ------------
 
-Each level has its own set of views, built by make from a clean checkout for
-each outline. The ports, registers and timing rules behind them are
-specified in :doc:`interface`.
+Each level has its own set of views for each outline, built by make from a
+clean checkout once both levels are routed (``make signoff``, then ``make
+views``). The ports, registers and timing rules behind them are specified in
+:doc:`interface`. ``OUTLINE`` below is ``base`` or ``late``.
 
 .. list-table::
    :header-rows: 1
@@ -23,42 +24,35 @@ specified in :doc:`interface`.
    * - View
      - ``cordoba_mqa``
      - ``mqa_slice``
-     - Available now
-   * - GDS
-     - merged with the slices and macros
-     - yes
-     - none
+   * - GDS, merged with the slices and macros at the top
+     - ``build/flow_top/views_OUTLINE/6_final.gds``
+     - ``build/flow_slice/orfs/results/asap7/mqa_slice/OUTLINE/6_final.gds``
    * - LEF abstract
-     - yes
-     - yes
-     - slice, first abstract of the placed layout, both outlines
+     - ``build/flow_top/views_OUTLINE/cordoba_mqa.lef``
+     - ``build/flow_slice/views_OUTLINE/mqa_slice.lef``
    * - Liberty, SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-     - yes
-     - yes
-     - slice, from the placed layout, both outlines
-   * - Netlist
-     - yes
-     - yes
-     - synthesized netlists only
-   * - SPEF, each corner
-     - yes
-     - yes
-     - none
+     - ``cordoba_mqa_slow.lib``, ``_typical.lib``, ``_fast.lib`` beside the
+       abstract
+     - ``mqa_slice_slow.lib``, ``_typical.lib``, ``_fast.lib`` beside the
+       abstract
+   * - Netlist and SPEF of the routed layout
+     - ``6_final.v``, ``6_final.spef`` beside the abstract
+     - ``6_final.v``, ``6_final.spef`` beside the GDS
    * - SDC, each mode
-     - yes
-     - yes
-     - the constraint files below
+     - ``constraints/cordoba_mqa.sdc`` (functional) and
+       ``constraints/cordoba_mqa_shift.sdc`` (scan shift)
+     - ``constraints/mqa_slice.sdc`` and ``constraints/mqa_slice_shift.sdc``
 
-No level has been routed yet. The slice views that exist rest on estimated
-wires, ideal clocks and the typical-only memory models, so every figure in
-them is an estimate. You make them with:
+Each timing view is written in a session of its own with only its corner
+loaded, from the routed layout with its extracted wires and built clock
+tree, and from constraints without the port driving cells, so that the fast
+view keeps the fast clock-to-output. The memories have typical views only,
+so every timing figure in the views is an estimate.
 
-.. code-block:: sh
-
-   make slice-views slice-views-late
-
-They are written to ``build/flow_slice/views_base`` (base) and
-``build/flow_slice/views_late`` (late change).
+The top's abstract leaves the 46 reserved M7 groups open (145.7 um of the
+440 um width, over the full height), so that the chip can route its buses
+across the block. It is written from the block's own shapes, and the make
+target fails if any M7 shape of the abstract reaches into a group.
 
 Outlines
 --------
@@ -174,7 +168,15 @@ The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add. The top's grid may drop 2.0% and a slice's own grid
 1.0%. The macros are taken at 84 mW in total (3 mW for each 256x128, 1.5 mW
 for each 128x64 and 6 mW for each 256x256). The logic power comes from the
-sustained workload run on the final netlist and is not yet measured.
+sustained workload run on the routed netlists: 50.9 mW for each slice and
+228.5 mW for the block in the base outline (51.2 and 229.9 mW late).
+
+On these bumps the top's own grid drops at most 0.94% on VDD and 1.52% on
+VSS (1.11% and 1.53% late), and a slice's grid 0.23%. The sign-off
+command's own drop analysis gives each slice's current to a single node at
+the slice's centre and reads 3.3% to 3.5% there, which is not a place in the
+layout. The project's check (``make ir-total``) takes the top's drop from
+the top's own nodes of the same analysis and adds the slice's.
 
 Clocks and resets
 -----------------

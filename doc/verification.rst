@@ -443,6 +443,29 @@ of the RTL outside the repository, and the run listed failed on it. The
 saturated-bucket check was seen to fail on a copy whose bucket did not
 saturate.
 
+Coverage
+--------
+
+The sign-off command measures line and branch coverage of the bench's runs
+at each level. The goal is 90% of each, with every exclusion reasoned, and
+the configurations list no exclusion. The command leaves out one point in a
+constant function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``mqa_slice`` (the four slices in the top's bench)
+     - 99.0%
+     - 99.3%
+   * - ``cordoba_mqa``
+     - 100%
+     - 100%
+
+Coverage is part of the checks of every landing from RTL freeze on.
+
 What is not covered
 -------------------
 

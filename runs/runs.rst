@@ -179,3 +179,58 @@ that decided something is named in the first column.
      - 0
      - 50.5%
      - SIGNOFF PASS
+   * - `009 <009_top_whole_signoff.rst>`_
+     - 2026-12-26
+     - top, base, port buffers, chains by location
+     - whole sign-off run
+     - +132.4
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 79%
+     - ir listed as a fault of the command, own check stands in
+   * - `010 <010_top_scan_by_gate.rst>`_
+     - 2026-12-26
+     - top, base, chains by gate group
+     - GDS
+     - +70.2 flat, +107.7 top alone
+     - 0
+     - +9.5 flat
+     - none short of tracks
+     - 0
+     - 79%, 33,725 cells
+     - chains stitched gate group by gate group
+   * - `010 <010_top_scan_by_gate.rst>`_
+     - 2026-12-26
+     - top, late change, chains by gate group
+     - GDS
+     - +45.2 flat, +67.1 top alone
+     - 0
+     - +8.2 flat
+     - none short of tracks
+     - 0
+     - 78%, 35,159 cells
+     - as above
+   * - `011 <011_whole_signoff_both_outlines.rst>`_
+     - 2026-12-26
+     - slice, base and late change
+     - whole sign-off runs
+     - +85.8 and +96.3
+     - 0
+     - +8.9 and +7.6 (FF)
+     - 0
+     - 0
+     - 50.5% and 54.6%
+     - SIGNOFF PASS in both outlines
+   * - `011 <011_whole_signoff_both_outlines.rst>`_
+     - 2026-12-26
+     - top, base and late change
+     - whole sign-off runs
+     - +115.1 and +86.0
+     - 0
+     - +11.2 and +11.5 (FF)
+     - 0
+     - 0
+     - 78.8% and 78.5%
+     - SIGNOFF OPEN on ir alone in both outlines
