@@ -96,6 +96,14 @@ their way to the west port registers. The entry pins' minimum input delay of
 0 ps counts from the mean clock arrival of the core registers, and the west
 port registers, behind their own clock gates at the far end of the tree,
 are clocked about 19 ps after that mean at the fast corner (253 ps against
-234 ps). Moving those four gates one level up the tree would bring their
-registers to the mean, at the cost of some hold repair on the paths from
-those registers into the slices. That was not tried.
+234 ps).
+
+A trial in a scratch build fed the four entry gates, after the tree was
+built, from the net one level up the tree, the ancestor whose arrival
+brought their registers nearest the mean at the slow corner (25 ps
+earlier). It cut the hold buffers of the base top from 5,046 to 4,444 and
+the padded entry inputs' buffers from 3,384 to 2,807, but flat hold fell
+from +9.5 to +5.8 ps. Most of the padding that is left comes from the 5%
+derate on an insertion delay of about 420 ps at the slow corner and the
+8 ps hold uncertainty, which no feed point inside a balanced tree removes.
+The trial was not kept, and its hook is not in the repository.
