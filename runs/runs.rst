@@ -234,3 +234,14 @@ that decided something is named in the first column.
      - 0
      - 78.8% and 78.5%
      - SIGNOFF OPEN on ir alone in both outlines
+   * - `012 <012_top_noise_trial.rst>`_
+     - 2026-12-26
+     - top, base, noise cures off (trial)
+     - GDS, partial sign-off
+     - +65.9 flat, +84.1 top alone
+     - 0
+     - +9.5 flat
+     - none short of tracks
+     - 0
+     - 26,513 cells
+     - cures kept; 11 slew misses without them
