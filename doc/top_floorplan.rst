@@ -358,7 +358,7 @@ The slices' 16 chains pass through the top unbroken, since the RTL connects
 and its chain outputs to ``scan_out[4k]`` to ``scan_out[4k+3]``. The top's
 own flops form chains 16 to 19. The flow swaps every ``DFFHQN`` of the top
 for the ``SDFH`` of the same drive after the floorplan, and stitches the
-chains by location after global placement. Both steps are the slice's own
+chains after global placement. Both steps are the slice's own
 scripts (``flow/mqa_slice/scan_swap.tcl`` and
 ``flow/mqa_slice/scan_stitch.tcl``), which take the chains of each clock
 from ``MQA_SCAN_CHAINS``.
@@ -374,12 +374,17 @@ from ``MQA_SCAN_CHAINS``.
      - 2,391 to 2,392 each
    * - 19
      - ``hclk``
-     - 99
+     - 101
 
 The stitch finds each flop's clock port through clock gates and buffers, so
 a chain never mixes the two clocks. The flops of a clock are split into
 vertical strips of equal count, and each chain runs away from the north pins
-in the west half of its strip and back in the east half. A chain never ends
+in the west half of its strip and back in the east half. Inside each half
+the chain takes the flops behind one clock gate at a time, the gates in the
+order of their centres and each gate's flops in a snake
+(``MQA_SCAN_ORDER = gate``). A link between two differently gated branches
+carries the skew between them into the shift path, and ordered by location
+alone those links took 4,152 hold buffers (record 010). A chain never ends
 on a synchronizer's first stage. Each chain gets a buffer at each end, and
 the tie cells that the RTL leaves on ``scan_out[19:16]`` are removed.
 
