@@ -121,7 +121,7 @@ All ran on the routed layouts of both outlines (``make project-checks``,
      - 436.2, 82.6
    * - late netlists equal to the base ones
      - 
-     - slice and top proved equal (eqcheck, registers free)
+     - slice and top proved equal (registers free)
    * - abstract keeps the reserved M7 groups open
      - 46 groups, 145.7 um
      - 46 groups, 145.7 um
