@@ -144,7 +144,7 @@ lose another row.
 Views for the top
 -----------------
 
-The top is placed on an abstract and three timing views of the placed slice,
+The top is placed on an abstract and three timing views of the routed slice,
 one set for each outline (``build/flow_slice/views_base`` and
 ``build/flow_slice/views_late``). The abstract has the slice's pins on its
 south edge on M5, its supply pins on M6, and every layer that the slice uses
@@ -152,8 +152,9 @@ blocked over the whole slice. The timing views are written from the layout
 constraints without their ``set_driving_cell`` lines, because the model
 would otherwise add the clock port's driver to every arc. Each corner is
 written in a session of its own, since a session with several corners gives
-the slow clock-to-output at every corner. The views rest on estimated wires
-and ideal clocks until the routed slice replaces them.
+the slow clock-to-output at every corner. The views of the routed slice
+rest on its extracted wires and built clock tree. The landing checks write
+them from the placed slice instead, with estimated wires and ideal clocks.
 
 In the placed slice (slow corner, ideal clock) every path meets its budget.
 
