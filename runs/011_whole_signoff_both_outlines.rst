@@ -136,9 +136,6 @@ The top's clock spread at the slow corner grew from 63 ps (chains by
 location) to 86 ps. The widest arrivals are the gated branches of the
 merger, and flat timing and sign-off both pass with it.
 
-Not run
--------
-
-``make signoff`` as one rebuild from a clean checkout was not run in this
-session. Its steps were each run by hand, in the order that the script
-gives.
+These runs were made step by step on the working layouts. ``make signoff``
+then rebuilt all of them from a clean checkout with the same results
+(record 013).

@@ -245,3 +245,14 @@ that decided something is named in the first column.
      - 0
      - 26,513 cells
      - cures kept; 11 slew misses without them
+   * - `013 <013_release_rebuild.rst>`_
+     - 2026-12-26
+     - both levels and outlines, clean checkout
+     - ``make signoff``
+     - as run 011
+     - 0
+     - as run 011
+     - 0
+     - 0
+     - as run 011
+     - every figure reproduced, record check passes
