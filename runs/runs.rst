@@ -256,3 +256,14 @@ that decided something is named in the first column.
      - 0
      - as run 011
      - every figure reproduced, record check passes
+   * - `014 <014_ir_retry_and_views.rst>`_
+     - 2026-12-26
+     - top, base; views and flat timing of both outlines
+     - sign-off ir item alone, flat timing
+     - as run 011
+     - 0
+     - as run 011
+     - 0
+     - 0
+     - as run 011
+     - ir item still open, views per corner confirmed

@@ -34,13 +34,16 @@ read_verilog $slice_results/6_final.v
 read_verilog $top_results/6_final.v
 link_design cordoba_mqa
 
-# Annotate the top and each slice copy
-# The kit has one set of extraction rules, so each file serves both corners.
-puts "flat: parasitics of the top"
-read_spef $top_results/6_final.spef
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-  puts "flat: parasitics of $slice"
-  read_spef -path $slice $slice_results/6_final.spef
+# Annotate the top and each slice copy, once for each corner
+# The kit has one set of extraction rules, so each file serves both corners. Each corner
+# is annotated by name rather than relying on a read without -corner.
+foreach corner {slow fast} {
+  puts "flat: parasitics of the top, $corner corner"
+  read_spef -corner $corner $top_results/6_final.spef
+  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    puts "flat: parasitics of $slice, $corner corner"
+    read_spef -corner $corner -path $slice $slice_results/6_final.spef
+  }
 }
 
 # Read the mode's constraints against the built tree
