@@ -164,12 +164,15 @@ Only pads that lie wholly on the block count, which leaves 54 VDD and 40 VSS
 bumps in both outlines. If the chip's bump grid differs, the drop analysis
 must be run again on it.
 
-The static IR drop limit of 3% per rail is shared between the levels,
+The static IR drop limit of 3% per rail is split between the levels,
 because their drops add. The top's grid may drop 2.0% and a slice's own grid
-1.0%. The macros are taken at 84 mW in total (3 mW for each 256x128, 1.5 mW
-for each 128x64 and 6 mW for each 256x256). The logic power comes from the
-sustained workload run on the routed netlists: 50.9 mW for each slice and
-228.5 mW for the block in the base outline (51.2 and 229.9 mW late).
+1.0%. The power comes from the sustained workload run on the routed
+netlists. The analysis adds the specification's figures for the macros
+(3 mW for each 256x128, 1.5 mW for each 128x64 and 6 mW for each 256x256,
+84 mW in all) to the power of the macros' own models, so each macro is
+charged from both sources and the figures are pessimistic. A slice draws 50.9 mW
+(51.2 mW late), of which 28.6 mW is its macros' models, 18.0 mW the added
+figures and 4.4 mW its logic. The block draws 228.5 mW (229.9 mW late).
 
 On these bumps the top's own grid drops at most 0.94% on VDD and 1.52% on
 VSS (1.11% and 1.53% late), and a slice's grid 0.23%. The sign-off
@@ -232,7 +235,7 @@ chains 16 to 18 through the top's ``clk`` flops, and chain 19 through its
      - 2,391 or 2,392
    * - 19
      - ``hclk``
-     - 99
+     - 101
 
 In shift, ``scan_en`` and ``scan_mode`` are high and both clocks run at 10 ns
 from the tester, so the longest chain loads in about 24 us. ``scan_mode``

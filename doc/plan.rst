@@ -102,7 +102,9 @@ the cell plan after the table sets them against its results.
 
 A slice holds about 5,900 flops and the top about 7,460, of which 4,816 are
 the merger buffers. The cell plan puts each level next to its flops, as
-planned and as synthesized at the slow corner with every register kept.
+planned and as synthesized at the slow corner with every register kept. The
+synthesized figures are those of the frozen RTL (sign-off run 011), and the
+whole design counts logic cells, without tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -115,18 +117,18 @@ planned and as synthesized at the slow corner with every register kept.
    * - slice, each of four
      - 19,800
      - 5,900
-     - 19,789
+     - 19,575
      - 6,051
    * - top, own logic and merger buffers
      - 13,000 + 7,000
      - 2,640 + 4,820
-     - 15,729
-     - 7,274
+     - 15,655
+     - 7,276
    * - whole design
      - 99,200
      - 31,060
-     - 94,885
-     - 31,478
+     - 93,853
+     - 31,480
 
 The slice was first planned at 21,000 cells. Synthesis showed that no value
 of ``BUCKETS`` reaches that, so the planned size was corrected to the
@@ -248,7 +250,8 @@ Memories
      - 6 mW
 
 The 34 macros cover 32,550 um², 25% of the base die and 27% of the
-late-change die, and draw 84 mW in the IR analysis. Read data is registered
+late-change die. The IR analysis charges them 84 mW on top of their own
+model's power (:doc:`integration`). Read data is registered
 and valid in the cycle after the read. A single-port macro is never read and
 written in the same cycle. A read of the two-port macro at the address
 written in the same cycle returns the old word, which is why a head register
@@ -325,7 +328,7 @@ enable, so the bank is reset whether or not it was enabled.
 
 Chains never mix the two clocks. Each slice has 4 chains of 1,512 or 1,513
 flops, and the top has 3 chains of 2,391 or 2,392 flops on ``clk`` and one of
-99 on ``hclk``, 20 in all. The longest chain loads in about 24 us at 10 ns.
+101 on ``hclk``, 20 in all. The longest chain loads in about 24 us at 10 ns.
 
 Crossings
 ^^^^^^^^^
@@ -737,10 +740,10 @@ the die counts, which leaves 54 VDD and 40 VSS bumps in both outlines. Each
 bump is modeled as four feed points on the M9 strap under its pad, 376 in
 all.
 
-The macros draw 84 mW in the IR analysis, 120 mA at 0.7 V, or about 2.2 mA a
-VDD bump and 3 mA a VSS bump. The logic power comes from the sustained
-workload run on the final netlist, with clock gating active, and is not
-estimated here. Cells are LVT by default, and SLVT is used only where timing
+The IR analysis charges the macros 84 mW (120 mA at 0.7 V) on top of the
+power that their own models give on the sustained workload. The rest comes
+from that workload run on the final netlist, with clock gating active, and
+is not estimated here. Cells are LVT by default, and SLVT is used only where timing
 needs it, for at most 32% of the cells, because of the card's leakage budget.
 
 Verification
@@ -750,7 +753,7 @@ The message-level ordering and replay rules and the slot-store pipeline are
 model-checked in Murphi before their RTL is written (:doc:`models`), and
 every counterexample becomes a bench test. A self-checking top-level
 testbench with a SystemVerilog reference model is written from the interface
-specification by someone other than the RTL author, and tests the slices
+specification alone, apart from the RTL, and tests the slices
 where they stand. Its runs are chosen by plusargs (``test=workload``,
 ``test=latency``, ``test=single_port``, ``test=throttle``, ``test=coalesce``,
 ``test=queue``, ``test=shed``, ``test=replay``, ``test=registers``,

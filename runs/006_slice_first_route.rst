@@ -28,7 +28,7 @@ mean clock arrival at the registers (a ``-reference_pin`` in
 
 The memory clock pins are taken off the clock net before the tree is built
 (``cts_prepare.tcl``) and put back after it. They were first hung on the
-nearest leaf. Three banks then shared one leaf with 40 to 56 um of wire, its
+nearest leaf. Three banks then sat on one leaf with 40 to 56 um of wire, its
 registers were clocked up to 90 ps late, the queue inputs missed hold by
 131 ps and repair stopped again at its buffer limit (5,360). Each memory
 now gets a ``BUFx12f`` of its own at its clock pin, fed from the input of

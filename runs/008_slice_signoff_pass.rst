@@ -9,12 +9,14 @@ added, the testbench was given tests that sweep every slice, session, bank
 and class where it touched one before, and the run was recorded. The layout
 did not change.
 
-The next whole run of the same layout passed every check::
+The next whole run of the same layout failed only on the record check,
+because its figures were not yet in ``runs/signoff.csv``. With the row added,
+the run after it passed every check::
 
-   PASS  slack        36 of 36 items passed, 228 s
-   PASS  drc          3 of 3 items passed, 682 s
-   PASS  mutants      2 of 2 items passed, 710 s
-   PASS  ir           2 of 2 items passed, 727 s
+   PASS  slack        36 of 36 items passed, 145 s
+   PASS  ir           2 of 2 items passed, 536 s
+   PASS  drc          3 of 3 items passed, 546 s
+   PASS  mutants      2 of 2 items passed, 566 s
    SIGNOFF PASS mqa_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 .. list-table::
@@ -39,5 +41,7 @@ The next whole run of the same layout passed every check::
      - not run
      - 50.9
 
-The late-change slice has no whole run yet, and the memories' views are
-typical only, so the slow-corner figures are estimates.
+The late-change slice was run whole only from a copy of the configuration
+(run 006), which failed on mutants and the record. Its first run from the
+committed configuration is run 011. The memories' views are typical only, so
+the slow-corner figures are estimates.

@@ -43,7 +43,7 @@ slice's centre, and the next is 15 mV better.
      - 1.52% (a ring macro)
 
 The analysis puts the whole current of a slice into that single node. The
-slice draws it through its 25 supply pin shapes for each net on M6, which
+slice draws it through its 27 supply pin shapes for each net on M6, which
 the top's M7 straps cross every 9.6 um, and the drop inside the slice
 (0.23%) is judged in the slice's own run. The single node is not a place in
 the layout, so the item is listed as a fault of the command

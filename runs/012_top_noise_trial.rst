@@ -1,7 +1,7 @@
 012 Trial: the router's noise buffering at the top
 ==================================================
 
-After the tree, the top carries 33,725 placed cells, of which about 7,200
+After the tree, the top carries 33,725 placed cells, of which 7,424
 are buffers that the repair at global route put on nets into or over the
 slices. Its log gives the reason for nearly all of them::
 

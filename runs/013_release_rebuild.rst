@@ -9,9 +9,11 @@ counts, and every step passed::
 
    === slice_signoff: PASS (493 s)
    SIGNOFF PASS mqa_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   === slice_late_signoff: PASS (515 s)
    SIGNOFF PASS mqa_slice-late: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
    === top_signoff: PASS (3008 s)
    SIGNOFF OPEN cordoba_mqa-base (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+   === top_late_signoff: PASS (2995 s)
    SIGNOFF OPEN cordoba_mqa-late (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
    failed steps: none
    24 passed, 0 failed
