@@ -131,3 +131,49 @@ project-checks-bad:
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/check_clock.tcl > $(CHECK_BUILD)/bad/check_clock.log
 	grep "^clock check: [0-9]* flops have no clock" $(CHECK_BUILD)/bad/check_clock.log
 	@echo "project-checks-bad: every check failed on its bad input"
+
+# Bench runs at several seeds and from random start states
+BENCH_SEEDS_BUILD   ?= $(CHECK_BUILD)/bench_seeds
+BENCH_SEEDS_RTL     ?= rtl
+BENCH_SEEDS         ?= 1 2 3 4 5
+BENCH_SEEDS_RANDOM  ?= 4 9 28
+BENCH_SEEDS_SECONDS ?= 300
+BENCH_SEEDS_TESTS    = $(shell grep -o '"+test=[a-z_]*' design.json | cut -d= -f2)
+BENCH_SEEDS_FILES    = tb/cells/ICGx1_ASAP7_75t_L.sv $(wildcard $(BENCH_SEEDS_RTL)/macros/*.v) \
+  $(patsubst rtl/%,$(BENCH_SEEDS_RTL)/%,$(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")) \
+  tb/mqa_reference_model.sv tb/cordoba_mqa_tb.sv
+BENCH_SEEDS_VERILATE = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module cordoba_mqa_tb
+
+# One run: its name, the test and the plusargs
+bench_seeds_run = log=$(BENCH_SEEDS_BUILD)/runs/$$1.log; \
+  timeout $(BENCH_SEEDS_SECONDS) $(BENCH_SEEDS_BUILD)/obj/bench +test=$$2 $${@:3} > $$log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then echo "bench-seeds: $$1: PASS"; \
+  else echo "bench-seeds: $$1: FAIL (exit $$status) $$(grep -m1 "^ERROR\|^BENCH FAIL\|%Error" $$log)"; fi
+
+.PHONY: bench-seeds bench-seeds-bad
+
+bench-seeds:
+	rm -rf $(BENCH_SEEDS_BUILD) && mkdir -p $(BENCH_SEEDS_BUILD)/runs
+	@echo "bench-seeds: building the bench on $(BENCH_SEEDS_RTL)"
+	@$(BENCH_SEEDS_VERILATE) --Mdir $(BENCH_SEEDS_BUILD)/obj -o bench -j $(CHECK_THREADS) $(BENCH_SEEDS_FILES) \
+	  > $(BENCH_SEEDS_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_SEEDS_BUILD)/build.log; echo "bench-seeds: FAIL (no bench)"; exit 1; }
+	@for test in $(BENCH_SEEDS_TESTS); do \
+	  for seed in $(BENCH_SEEDS); do echo "$$test.seed$$seed $$test +seed=$$seed"; done; \
+	  for seed in $(BENCH_SEEDS_RANDOM); do \
+	    echo "$$test.random$$seed $$test +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed"; done; \
+	done > $(BENCH_SEEDS_BUILD)/runs.txt
+	@xargs -P $(CHECK_THREADS) -L 1 bash -c '$(bench_seeds_run)' run < $(BENCH_SEEDS_BUILD)/runs.txt \
+	  | tee $(BENCH_SEEDS_BUILD)/results.txt
+	@total=$$(wc -l < $(BENCH_SEEDS_BUILD)/runs.txt); passed=$$(grep -c ": PASS$$" $(BENCH_SEEDS_BUILD)/results.txt); \
+	  echo "bench-seeds: $$passed of $$total runs passed"; \
+	  [ $$total -gt 0 ] && [ $$passed -eq $$total ] || { grep ": FAIL" $(BENCH_SEEDS_BUILD)/results.txt | sort; exit 1; }
+
+# Must fail: every direct bank write also kept in the write buffer
+bench-seeds-bad:
+	rm -rf $(CHECK_BUILD)/bad/bench_seeds_rtl && mkdir -p $(CHECK_BUILD)/bad && cp -r rtl $(CHECK_BUILD)/bad/bench_seeds_rtl
+	sed -i -f tests/cases/bench_seeds_write_buffer.sed $(CHECK_BUILD)/bad/bench_seeds_rtl/mqa_write_buffer.sv
+	! cmp -s rtl/mqa_write_buffer.sv $(CHECK_BUILD)/bad/bench_seeds_rtl/mqa_write_buffer.sv
+	! $(MAKE) -f tools/checks.mk bench-seeds BENCH_SEEDS_RTL=$(CHECK_BUILD)/bad/bench_seeds_rtl BENCH_SEEDS="1" BENCH_SEEDS_RANDOM="4" \
+	  BENCH_SEEDS_BUILD=$(CHECK_BUILD)/bad/bench_seeds > $(CHECK_BUILD)/bad/bench_seeds.log 2>&1
+	grep "^bench-seeds: coalesce.seed1: FAIL" $(CHECK_BUILD)/bad/bench_seeds.log
