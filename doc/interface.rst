@@ -402,8 +402,8 @@ acknowledge handshake, so its accesses hold ``ahb_hreadyout`` low for a few
 register). ``ahb_hreadyout`` is high in reset and while idle. No
 path runs from an AHB input to an AHB output without a register.
 
-Unmapped addresses read as zero and ignore writes. Read-only registers ignore
-writes. Counters wrap, and a write sets a counter to the written value. A
+Unmapped addresses read as zero and ignore writes, and so do the bits of a
+register outside its fields. Read-only registers ignore writes. Counters wrap, and a write sets a counter to the written value. A
 write to a counter in the cycle of an event replaces the count, and that
 event is not counted. A read returns the value of some cycle during the
 access.

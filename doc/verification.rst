@@ -71,6 +71,11 @@ credit was held. Resent words follow from the named start to the last word
 sent, with the replay flag set and otherwise equal to the first copy. The
 first resent word must leave within 6 cycles when credits are held.
 
+Register reads in the ``registers`` and ``reset_core`` runs are compared
+in all 32 bits. The register map gives the fields of each register, and the
+bench expects every bit outside them to read as zero, as for an unmapped
+address.
+
 The pin monitors check the resets at rising clock edges. Edge 1 is the
 first rising ``clk`` edge after ``rst_n`` changes, and a value sampled at
 an edge is the one driven before it.
@@ -180,8 +185,11 @@ Runs
        until the port is held for two cycles or more. Then, in each bank of
        every slice, class 0 heads are shed every cycle while new class 3
        series and requotes of the same bank wait in its write buffer, and
-       every port must be held for two cycles or more. Without credit every
-       requote must coalesce.
+       every port must be held for two cycles or more. Last, in each bank of
+       every slice, credits return every 2, 3 and 5 cycles (P), so that the
+       bank is popped at that rate, and bursts of 2P entries to the bank at
+       every phase must pass without a hold. Without credit every requote
+       must coalesce.
      - Coalescing and dispatch, Notices, Where requests meet
      - R1, R3, R4, S1, S6
    * - ``queue``
@@ -219,13 +227,14 @@ Runs
      - Replay, Credits
      - S3
    * - ``registers``
-     - Reset value of every mapped register and of unmapped addresses,
-       writes to every register, every writable register of the top and
-       of each slice read twice after writes to the others and again after
-       it is written back to its reset value, ERROR for byte, halfword,
-       doubleword and larger sizes, IDLE and SEQ transfers, back-to-back
-       transfers, a foreign slave's wait states, counters against events
-       of every kind, counter writes during events, and a counter wrap.
+     - Reset value of every mapped register and of unmapped words, every
+       unmapped word of each slice among them, writes to each of these
+       words, every writable register of the top and of each slice read
+       twice after writes to the others and again after it is written back
+       to its reset value, ERROR for byte, halfword, doubleword and larger
+       sizes, IDLE and SEQ transfers, back-to-back transfers, a foreign
+       slave's wait states, counters against events of every kind, counter
+       writes during events, and a counter wrap.
      - Register interface, Register map
      -
    * - ``reset_core``
@@ -305,11 +314,53 @@ and is not checked at the pins.
 Results
 -------
 
-With the RTL of this revision, every run passes in Verilator with seed 1
-and with seeds 2 to 5, and every run passes four-state in the simulator.
-The sign-off bench check measures 7.4 s of CPU for the twelve runs
-together. The ``throttle`` run takes about 4.8 s of them, and its
-saturated bucket (65,600 cycles, 77 us of simulated time) about 4 s.
+With the RTL and bench of this revision, every run passes in Verilator at
+bench seeds 1 to 5, and every run passes four-state in the simulator at the
+same seeds. The sign-off bench check measures 7.7 s of CPU for the twelve
+runs together at the slice level and 8.2 s at the top. The ``throttle`` run
+takes about 3.5 s of them, most of it in the saturated bucket (65,600
+cycles, 77 us of simulated time).
+
+You repeat the seed runs with ``make bench-seeds``, which is defined in the
+tools folder. It builds the bench with the simulator's Verilator-compatible
+front end in ``build/checks/bench_seeds``, and runs every run named in the
+design file at ``+seed=1`` to ``+seed=5`` and from a random start state at
+seeds 4, 9 and 28 (``+seed=N +verilator+rand+reset+2
++verilator+seed+N``). It prints one line for each run and a summary, and it
+fails when a run fails, hangs or does not print ``BENCH PASS``.
+``BENCH_SEEDS_RTL`` points it at another copy of the RTL. ``make
+checks-bad`` plants the write-buffer fault below into such a copy
+(``tests/cases/bench_seeds_write_buffer.sed``) and must see the
+``coalesce`` run fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs
+     - Passed
+     - Failed
+   * - this revision
+     - 96
+     - 96
+     - none
+   * - copy with the write-buffer fault of the mutation check
+     - 96
+     - 88
+     - ``coalesce`` at every seed
+   * - copy with the throttle read fault of the mutation check
+     - 96
+     - 80
+     - ``registers`` and ``reset_core`` at every seed
+
+The line of a failed run gives its first error, for example on the
+write-buffer fault:
+
+.. code-block:: text
+
+   bench-seeds: coalesce.seed1: FAIL (exit 1) ERROR at cycle 6309: coalesce:
+   port 0 held 2 cycles in a burst of 4 to bank 0, popped every 2 cycles
+   bench-seeds: 88 of 96 runs passed
 
 .. list-table::
    :header-rows: 1
@@ -327,9 +378,9 @@ saturated bucket (65,600 cycles, 77 us of simulated time) about 4 s.
      - at most 13
      - 9
 
-From a random start state (``+verilator+rand+reset+2``) every run passes
-with seeds 4, 9 and 28. With these seeds ``ahb_hreadyout`` stayed low
-through the first fabric reset until the AHB slave was changed.
+From a random start state every run passes with seeds 4, 9 and 28, as
+listed above. With these seeds ``ahb_hreadyout`` once stayed low through
+the first fabric reset, until the AHB slave was changed.
 
 To see that the checks fail on a faulty block, 16 faults were planted one
 at a time in a copy of the RTL outside the repository, with the bench
@@ -443,6 +494,76 @@ of the RTL outside the repository, and the run listed failed on it. The
 saturated-bucket check was seen to fail on a copy whose bucket did not
 saturate.
 
+The check of the present RTL draws at each level, and the slice's mutants
+are carried by all four slices of the top's bench. With the bench of the
+previous revision the slice level left two survivors of 30. The table gives
+the figures of that check and of the check with the bench of this revision,
+on the same draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Needed
+     - Previous bench
+     - This bench
+   * - ``mqa_slice``
+     - all modules
+     - 26 of 30
+     - 28
+     - 30
+   * - ``mqa_slice``
+     - control logic
+     - 14 of 20
+     - 20
+     - 20
+   * - ``cordoba_mqa``
+     - all modules
+     - 26 of 30
+     - 29
+     - 29
+   * - ``cordoba_mqa``
+     - control logic
+     - 14 of 20
+     - 20
+     - 20
+
+At the top one mutant was proved equivalent, one was set aside by rule and
+redrawn (a clock gate's test enable stuck at 0), and the survivor is the
+notice-unit mutant above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor of the slice's check
+     - Caught now by
+   * - every throttle read also returns ``LIMIT[n]`` in bits ``[19:0]``
+       before the later decodes, so ``BUCKET_CYCLES`` reads bits
+       ``[19:16]`` of ``LIMIT[0]`` (0xF after reset)
+     - ``reset_core`` and ``registers``, ``BUCKET_CYCLES`` compared in all
+       32 bits
+   * - a bank write made straight to the macro is also kept in the write
+       buffer until the next cycle without a pop
+     - ``coalesce``, a burst that meets two pops is held
+
+The first fault shows only in bits that the register map leaves outside the
+field, and reads of unmapped slice words never reach the throttle, so only
+the whole-word compare of ``BUCKET_CYCLES`` sees it. The second leaves data
+and order intact, because the kept copy equals the macro word and drains
+before any newer write of its bank. It makes the buffer full one pop early,
+so the entry stage stalls where the specification allows no stall. A burst
+of 2P entries against pops every P cycles holds the port under the fault
+unless the first entry of the burst meets a pop. The step relies on a fixed
+delay from ``credit_return`` to the pop that it pays for, which holds while
+one slice alone has words in the merger.
+
+Both were planted by hand in copies of the RTL outside the repository, the
+second in every bank and, as the check draws it, in bank 3 alone. The
+``registers`` and ``reset_core`` runs failed on the first, and the
+``coalesce`` run on the second (in bank 3 alone, 7 to 9 of the 10 bursts of
+each slice were held). The same runs pass on the RTL.
+
 Coverage
 --------
 
@@ -486,9 +607,8 @@ What is not covered
   level at exact counts only with no congested cycle and with every cycle
   congested, because the pins cannot set a given number of congested
   cycles in a window.
-* Register bits outside the documented fields, unaligned addresses and
-  real AHB bursts. ``ahb_hburst`` and ``ahb_hprot`` are only driven with
-  random values.
+* Unaligned addresses and real AHB bursts. ``ahb_hburst`` and
+  ``ahb_hprot`` are only driven with random values.
 * The order between a reject notice and a shed notice, and the delay from
   an event to its notice, which the specification leaves free.
 * Scan. ``scan_en`` and ``scan_mode`` are held low, and the scan shift

@@ -30,6 +30,9 @@ step() {
 step slice_bench signoff run signoff/mqa_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_slice_bench
 step top_bench signoff run signoff/cordoba_mqa.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_bench
 
+# Bench at more seeds and from random start states
+step bench_seeds make bench-seeds
+
 # Slice through placement, with its checks and equivalence
 step slice_flow make slice-ci
 step slice_early signoff run signoff/mqa_slice.toml --early build/flow_slice/orfs/results/asap7/mqa_slice/base/3_place.def --out build/ci/signoff_slice_early
