@@ -267,3 +267,25 @@ that decided something is named in the first column.
      - 0
      - as run 011
      - ir item still open, views per corner confirmed
+   * - `015 <015_bench_survivors.rst>`_
+     - 2026-12-26
+     - both levels, bench
+     - bench, mutants, coverage and gate-level runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice mutants 30 of 30, seed runs in the landing checks
+   * - `016 <016_whole_signoff_new_bench.rst>`_
+     - 2026-12-26
+     - both levels and outlines
+     - whole sign-off on the layouts of run 011
+     - as run 011
+     - 0
+     - as run 011
+     - 0
+     - 0
+     - as run 011
+     - same figures, excerpts replaced
