@@ -613,3 +613,9 @@ What is not covered
   an event to its notice, which the specification leaves free.
 * Scan. ``scan_en`` and ``scan_mode`` are held low, and the scan shift
   simulation is a separate script.
+* The cycle in which a stimulus task's offer is first driven. The entry and
+  engine drivers run at the falling edge with blocking stores, as do the
+  tasks that queue offers, so the order of the two on that edge is left to
+  the simulator, which warns of it. The checks do not depend on it, and
+  every run passes in Verilator and in the simulator, but a burst of the
+  ``coalesce`` step can start one cycle later in another simulator.
