@@ -484,10 +484,13 @@ the new ones were caught.
 
 One survivor remains: in the notice unit of slice 1, the shed that is in
 its bank read is counted inverted when the unit decides whether another
-shed may be picked. It changes only how often a shed is picked while
-rejects and sheds contend for the notice port, and every shed still gets
-exactly one notice. The specification leaves the shed cycle and the delay
-to its notice free, so no check at the pins can tell the two apart.
+shed may be picked. It moves some sheds by a cycle, and so changes which
+stale heads are shed rather than dispatched and which entries later meet a
+full class queue, but every shed still gets exactly one notice. With the
+mutant planted in every slice of a copy of the RTL, every run at seed 1
+passed, and only ``workload`` gave a different notice sequence (7,351
+notices against 7,352). The specification leaves the shed cycle and the
+delay to its notice free, so no check at the pins can tell the two apart.
 
 Each of the ten survivors in the table was also planted by hand in a copy
 of the RTL outside the repository, and the run listed failed on it. The
