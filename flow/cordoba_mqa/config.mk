@@ -13,12 +13,6 @@ export SDC_FILE      = $(MQA_ROOT)/constraints/cordoba_mqa_flow.sdc
 export CORNER        = WC
 export ASAP7_USE_VT  = LVT RVT
 
-# Cells barred from repair
-# The platform's *xp* pattern also bars the HB delay cells. This list keeps every other bar and frees them for hold
-# repair: each entry input needs about 50 ps of hold delay at the fast corner, which took four BUFx2 a bit.
-override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
-                                 N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG*
-
 # Slice abstract and ring macros
 export SLICE_VIEWS    ?= $(MQA_ROOT)/build/flow_slice/views_$(FLOW_VARIANT)
 export SLICE_LEF      ?= $(SLICE_VIEWS)/mqa_slice.lef

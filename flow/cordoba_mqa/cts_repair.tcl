@@ -90,8 +90,14 @@ source $::env(MQA_SDC_FILE)
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 
-# Repair setup and hold against the tree
-repair_timing_helper
+# Repair setup, then hold with the HB delay cells
+# The platform bars every *xp* cell, the HB delay cells too. They are freed for hold repair alone, where each entry
+# input needs about 50 ps at the fast corner (four BUFx2 a bit), so that no port or logic buffer becomes a delay cell.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
