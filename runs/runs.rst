@@ -289,3 +289,14 @@ that decided something is named in the first column.
      - 0
      - as run 011
      - same figures, excerpts replaced
+   * - `017 <017_top_hold_delay_cells.rst>`_
+     - 2026-12-26
+     - top, base and late change, HB delay cells in hold repair after the tree
+     - whole sign-off runs
+     - +115.1 and +98.6 (flat +70.2 and +61.2)
+     - 0
+     - +12.6 and +11.0 (FF; flat +7.5 and +8.2)
+     - 0
+     - 0
+     - 78.7% and 78.4%; 32,068 and 33,086 cells
+     - SIGNOFF OPEN on ir alone; 3,437 and 3,438 hold cells
