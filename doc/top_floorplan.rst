@@ -388,6 +388,30 @@ alone those links took 4,152 hold buffers (record 010). A chain never ends
 on a synchronizer's first stage. Each chain gets a buffer at each end, and
 the tie cells that the RTL leaves on ``scan_out[19:16]`` are removed.
 
+Clock tree and repair
+---------------------
+
+The tree is built by ``flow/cordoba_mqa/cts_prepare.tcl`` and
+``cts_repair.tcl`` around the flow's tree step. Clock wires are priced at M5,
+since the tree runs on M4 to M7. The two ring macros are taken off the clock
+net first, because the tree builder would put them on the slices' macro tree.
+The slices stay on it, so that the tree is balanced against the insertion
+delay that their views carry. The tree has a ``BUFx16f`` root, ``BUFx12f``
+buffers and a skew target of 30 ps. Each ring macro then gets a ``BUFx12f`` of
+its own at its clock pin, fed from the input of the nearest ungated leaf
+buffer, so that it takes its clock with the registers beside it.
+
+The constraints are read again once the tree stands, so that the port
+budgets count from the built tree, and timing is repaired in two steps.
+Setup is repaired first. Hold repair follows with the HB delay cells
+(``HB1xp67`` to ``HB4xp67``) allowed, which the platform otherwise bars with
+every other ``xp`` cell. Each entry input needs about 50 ps of hold delay at
+the fast corner, which one or two ``HB3xp67`` or ``HB4xp67`` give in place of four
+``BUFx2``. They are barred again after the step, so that no port or logic
+buffer becomes a delay cell, and the repair at global route uses buffers
+alone. The base top carries 3,437 hold cells, 1,512 of them delay cells
+(record 017).
+
 Constraints
 -----------
 
