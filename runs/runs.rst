@@ -300,3 +300,14 @@ that decided something is named in the first column.
      - 0
      - 78.7% and 78.4%; 32,068 and 33,086 cells
      - SIGNOFF OPEN on ir alone; 3,437 and 3,438 hold cells
+   * - `018 <018_release_rebuild.rst>`_
+     - 2026-12-26
+     - both levels and outlines, clean checkout
+     - ``make signoff``
+     - as runs 011 and 017
+     - 0
+     - as runs 011 and 017
+     - 0
+     - 0
+     - as runs 011 and 017
+     - every figure reproduced, record check passes
