@@ -311,3 +311,14 @@ that decided something is named in the first column.
      - 0
      - as runs 011 and 017
      - every figure reproduced, record check passes
+   * - `019 <019_ir_retry_after_tool_note.rst>`_
+     - 2026-12-26
+     - top, base and late change, layouts of run 017
+     - ir item alone
+     - as run 017
+     - 0
+     - as run 017
+     - 0
+     - 0
+     - as run 017
+     - same ir figures, pending row kept
