@@ -32,7 +32,12 @@ SLICE_LEFS = $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/a
 SLICE_SYNTH := $(SLICE_BUILD)/synth
 SLICE_NETLIST := $(SLICE_SYNTH)/mqa_slice.v
 
-$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_FLOW_SDC) tools/synth_slice.tcl
+include tools/digest.mk
+
+$(SLICE_BUILD)/synth.inputs: $(SLICE_RTL) $(SLICE_FLOW_SDC) tools/synth_slice.tcl $(SLICE_SLOW_LIBS) $(SLICE_LEFS) input-digest-always
+	$(call input_digest,$(SLICE_SLOW_LIBS))
+
+$(SLICE_NETLIST): $(SLICE_BUILD)/synth.inputs
 	rm -rf $(SLICE_SYNTH) && mkdir -p $(SLICE_SYNTH)
 	SYNTH_DIR=$(SLICE_SYNTH) SYNTH_THREADS=$(SLICE_THREADS) SLICE_RTL="$(SLICE_RTL)" SLICE_SDC=$(SLICE_FLOW_SDC) \
 	SYNTH_LIBS="$(SLICE_SLOW_LIBS)" SYNTH_LEFS="$(SLICE_LEFS)" TECH_LEF=$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \

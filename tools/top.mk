@@ -39,12 +39,17 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: top-cts top-grt top-route top-finish top-layout flat-timing flat-timing-bad
 
 # Slice views of the same outline, from a placed slice, when they are missing
-$(SLICE_LEF) $(SLICE_LIB) &:
+$(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB) &:
 	$(MAKE) -f tools/slice.mk slice-synth slice-place slice-views SLICE_OUTLINE=$(TOP_OUTLINE)
 
 top-synth: $(TOP_SYNTH)/cordoba_mqa.v
 
-$(TOP_SYNTH)/cordoba_mqa.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(SLICE_LEF) tools/synth_top.tcl
+include tools/digest.mk
+
+$(TOP_SYNTH).inputs: $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(SLICE_LEF) tools/synth_top.tcl $(TOP_LIBS) input-digest-always
+	$(call input_digest,$(TOP_LIBS))
+
+$(TOP_SYNTH)/cordoba_mqa.v: $(TOP_SYNTH).inputs
 	@mkdir -p $(TOP_SYNTH)
 	@echo "top: synthesis of the $(TOP_OUTLINE) outline, log in $(TOP_SYNTH)/synth.log"
 	SYNTH_DIR=$(TOP_SYNTH) SYNTH_THREADS=$(TOP_THREADS) SYNTH_LIBS="$(TOP_LIBS)" \
@@ -58,8 +63,14 @@ top-place: $(TOP_PLACED)
 TOP_HOOKS := $(addprefix flow/cordoba_mqa/,config.mk floorplan.tcl pins.tcl tapcell.tcl pdn.tcl fastroute.tcl \
                global_place_hook.tcl write_placed_def.tcl) flow/mqa_slice/scan_swap.tcl flow/mqa_slice/scan_stitch.tcl
 
-$(TOP_PLACED): $(TOP_SYNTH)/cordoba_mqa.v $(TOP_CONFIG) $(TOP_HOOKS)
+$(TOP_RESULTS).place.inputs: $(TOP_SYNTH)/cordoba_mqa.v $(TOP_CONFIG) $(TOP_HOOKS) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB) \
+  input-digest-always
+	$(call input_digest,$(TOP_OUTLINE))
+
+# The flow's own rules go by date and do not see the hooks, so its stages are cleaned first.
+$(TOP_PLACED): $(TOP_RESULTS).place.inputs
 	@echo "top: floorplan and global placement of the $(TOP_OUTLINE) outline"
+	$(TOP_ORFS) clean_synth clean_floorplan clean_place
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/3_3_place_gp.odb
 
 top-report: $(TOP_PLACED)
