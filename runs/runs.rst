@@ -322,3 +322,14 @@ that decided something is named in the first column.
      - 0
      - as run 017
      - same ir figures, pending row kept
+   * - `020 <020_release_rebuild.rst>`_
+     - 2026-12-26
+     - both levels and outlines, clean checkout
+     - ``make signoff``
+     - as runs 016 and 017
+     - 0
+     - as runs 016 and 017
+     - 0
+     - 0
+     - as runs 016 and 017
+     - content digests rebuild every figure
