@@ -33,7 +33,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) \
            SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH)/cordoba_mqa.v) \
-           SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB))
+           SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) \
+           PRE_GLOBAL_ROUTE_TCL=$(abspath tools/top_noise_cures.tcl)
 
 .PHONY: top-synth top-place top-report top-image top-image-routed top-check top-check-bad
 .PHONY: top-cts top-grt top-route top-finish top-layout flat-timing flat-timing-bad
