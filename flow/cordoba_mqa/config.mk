@@ -86,3 +86,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MQA_M7_ADJUSTMENT = 0.34
 export FASTROUTE_TCL     = $(TOP_FLOW)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/static_test_nets.tcl
