@@ -172,10 +172,10 @@ netlists. The analysis adds the specification's figures for the macros
 84 mW in all) to the power of the macros' own models, so each macro is
 charged from both sources and the figures are pessimistic. A slice draws 50.9 mW
 (51.2 mW late), of which 28.6 mW is its macros' models, 18.0 mW the added
-figures and 4.4 mW its logic. The block draws 227.9 mW (229.2 mW late).
+figures and 4.4 mW its logic. The block draws 226.9 mW (228.2 mW late).
 
-On these bumps the top's own grid drops at most 0.94% on VDD and 1.52% on
-VSS (1.12% and 1.54% late), and a slice's grid 0.23%. The sign-off
+On these bumps the top's own grid drops at most 0.94% on VDD and 1.49% on
+VSS (1.12% and 1.51% late), and a slice's grid 0.23%. The sign-off
 command's own drop analysis feeds each slice's whole current into the
 midpoint of each of the slice's supply pins, so that it runs along several
 microns of the slice's M6 pin to the nearest M7 straps, and reads 3.2% to

@@ -409,8 +409,16 @@ every other ``xp`` cell. Each entry input needs about 50 ps of hold delay at
 the fast corner, which one or two ``HB3xp67`` or ``HB4xp67`` give in place of four
 ``BUFx2``. They are barred again after the step, so that no port or logic
 buffer becomes a delay cell, and the repair at global route uses buffers
-alone. The base top carries 3,437 hold cells, 1,512 of them delay cells
-(record 017).
+alone. The base top carries 3,358 hold cells, 1,533 of them delay cells
+(record 022).
+
+The repair after global route fixes slew, capacitance and fanout, but adds
+no buffers against crosstalk on the nets into and over the slices. No limit
+asks for them, and they took 7,369 buffers in the base outline (record 022).
+``scan_mode`` is held low in the flow's constraints, so the timer sees no
+slew on its cone, although the pin switches whenever a tester sets it.
+``flow/cordoba_mqa/static_test_nets.tcl`` therefore lifts that case analysis
+after global route for one repair of slew and load, and sets it again.
 
 Constraints
 -----------

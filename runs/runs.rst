@@ -333,3 +333,25 @@ that decided something is named in the first column.
      - 0
      - as runs 016 and 017
      - content digests rebuild every figure
+   * - `021 <021_ir_retry_third.rst>`_
+     - 2026-12-26
+     - top, base and late change, layouts of run 017
+     - ir item alone
+     - as run 017
+     - 0
+     - as run 017
+     - 0
+     - 0
+     - as run 017
+     - same ir figures, pending row kept
+   * - `022 <022_top_without_crosstalk_buffers.rst>`_
+     - 2026-12-26
+     - top, base and late change, no crosstalk buffering, slew repair on the ``scan_mode`` cone
+     - whole sign-off runs
+     - +111.5 and +92.8 (flat +53.5 and +51.1)
+     - 0
+     - +12.2 and +11.4 (FF; flat +9.5 and +8.2)
+     - 0
+     - 0
+     - 78.1% and 77.7%; 24,628 and 24,892 cells
+     - SIGNOFF OPEN on ir alone; 7,440 and 8,194 fewer cells than run 017

@@ -2,35 +2,35 @@ name,figure,value
 cordoba_mqa-base,bench_egress_updates_per_cycle,1
 cordoba_mqa-base,bench_entry_to_egress_cycles,9
 cordoba_mqa-base,bench_single_port_updates_per_cycle,1
-cordoba_mqa-base,cell_area_um2,5136.93
+cordoba_mqa-base,cell_area_um2,4375.72
 cordoba_mqa-base,core_area_um2,127664
 cordoba_mqa-base,die_area_um2,129140
 cordoba_mqa-base,excepted_endpoints,328
 cordoba_mqa-base,exceptions,17
-cordoba_mqa-base,hold_slack_ns,0.012597
+cordoba_mqa-base,hold_slack_ns,0.0122
 cordoba_mqa-base,max_delays_ns,13.676
 cordoba_mqa-base,period_ns,1.176
-cordoba_mqa-base,power_mw,227.911
-cordoba_mqa-base,setup_slack_ns,0.115144
+cordoba_mqa-base,power_mw,226.886
+cordoba_mqa-base,setup_slack_ns,0.111495
 cordoba_mqa-base,synth_cells,15655
 cordoba_mqa-base,timed_endpoints,32828
-cordoba_mqa-base,wire_length_um,531317
+cordoba_mqa-base,wire_length_um,511970
 cordoba_mqa-late,bench_egress_updates_per_cycle,1
 cordoba_mqa-late,bench_entry_to_egress_cycles,9
 cordoba_mqa-late,bench_single_port_updates_per_cycle,1
-cordoba_mqa-late,cell_area_um2,5250.19
+cordoba_mqa-late,cell_area_um2,4398.89
 cordoba_mqa-late,core_area_um2,119855
 cordoba_mqa-late,die_area_um2,121392
 cordoba_mqa-late,excepted_endpoints,328
 cordoba_mqa-late,exceptions,17
-cordoba_mqa-late,hold_slack_ns,0.011005
+cordoba_mqa-late,hold_slack_ns,0.011357
 cordoba_mqa-late,max_delays_ns,13.676
 cordoba_mqa-late,period_ns,1.176
-cordoba_mqa-late,power_mw,229.231
-cordoba_mqa-late,setup_slack_ns,0.098586
+cordoba_mqa-late,power_mw,228.151
+cordoba_mqa-late,setup_slack_ns,0.092821
 cordoba_mqa-late,synth_cells,15654
 cordoba_mqa-late,timed_endpoints,32828
-cordoba_mqa-late,wire_length_um,531500
+cordoba_mqa-late,wire_length_um,514491
 mqa_slice-base,bench_egress_updates_per_cycle,1
 mqa_slice-base,bench_entry_to_egress_cycles,9
 mqa_slice-base,bench_single_port_updates_per_cycle,1
