@@ -355,3 +355,14 @@ that decided something is named in the first column.
      - 0
      - 78.1% and 77.7%; 24,628 and 24,892 cells
      - SIGNOFF OPEN on ir alone; 7,440 and 8,194 fewer cells than run 017
+   * - `023 <023_release_rebuild.rst>`_
+     - 2026-12-26
+     - both levels and outlines, clean checkout
+     - ``make signoff``
+     - as runs 016 and 022
+     - 0
+     - as runs 016 and 022
+     - 0
+     - 0
+     - as runs 016 and 022
+     - every figure reproduced, record check passes
