@@ -29,14 +29,16 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+# The top's launching registers give every data input at least 15 ps after the mean arrival at the fast corner.
+set min_input 15
 
 # Reset from the register beside the slice
 set_input_delay {*}$outside -max 550 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $min_input [get_ports rst_n]
 
 # Entry
 set_input_delay {*}$outside -max 550 [get_ports {entry_valid entry_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {entry_valid entry_data[*]}]
+set_input_delay {*}$outside -min $min_input [get_ports {entry_valid entry_data[*]}]
 # entry_ready reaches the top's pin with no register between, so its budget holds the top's 530 ps outside and the wire to the west edge.
 set_output_delay {*}$outside -max 800 [get_ports entry_ready]
 set_output_delay {*}$outside -min 0 [get_ports entry_ready]
@@ -49,15 +51,15 @@ set_output_delay {*}$outside -min 0 [get_ports {notice_valid notice_data[*]}]
 set_output_delay {*}$outside -max 550 [get_ports {disp_valid disp_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {disp_valid disp_data[*]}]
 set_input_delay {*}$outside -max 550 [get_ports disp_credit]
-set_input_delay {*}$outside -min 0 [get_ports disp_credit]
+set_input_delay {*}$outside -min $min_input [get_ports disp_credit]
 
 # Overload level
 set_input_delay {*}$outside -max 550 [get_ports {overload_level[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {overload_level[*]}]
+set_input_delay {*}$outside -min $min_input [get_ports {overload_level[*]}]
 
 # Configuration
 set_input_delay {*}$outside -max 550 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -min $min_input [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$outside -max 550 [get_ports {cfg_rvalid cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_rvalid cfg_rdata[*]}]
 

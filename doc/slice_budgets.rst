@@ -29,10 +29,23 @@ east slices that wire is up to about 190 um, taken as 250 ps with its
 buffers. The sum of 780 ps is rounded up to 800 ps, which leaves the slice
 1,176 - 35 - 800 = 341 ps from its clock to the pin.
 
-Every minimum delay is 0. Hold at a slice port is then checked against an
-outside path that adds no delay, which is safe because every outside path
-starts at a register whose clock to output is far above the hold uncertainty
-of 8 ps.
+Every data input has a minimum budget of 15 ps. The top launches each of
+them from an SDFHx1 register in the band, whose clock to QN at the fast
+corner is at least 33 ps (34.9 ps into 1.4 fF, less the 5% early derate),
+and the wire to the slice pin adds a little more. The budget leaves 18 ps of
+that for the top's tree, which may clock a launching register ahead of the
+slice's mean register arrival. Before this budget the slice assumed 0 ps and
+padded every input path with hold buffers that the top's own delay already
+gave: the entry skid flops, clocked 20 to 40 ps after the mean behind their
+clock gate, took about three buffers each.
+
+Flat timing holds the top to the budget (``make flat-budgets``). In a
+session of its own at each corner, it takes the mean clock arrival at each
+slice copy's registers, midway between early and late as the budgets are
+counted, and fails when any data input of a copy arrives less than 15 ps
+after it. The outputs, ``scan_in``, ``scan_en`` and ``scan_mode`` keep a
+minimum of 0. The chain inputs come from the tester's pins with no register
+of the top's before them, and the two controls are held by case analysis.
 
 Scan shift
 ----------
@@ -51,33 +64,40 @@ Budgets
 
    * - Ports
      - Direction
-     - ``func``
-     - ``shift``
+     - Minimum
+     - Maximum, ``func``
+     - Maximum, ``shift``
    * - ``rst_n``, ``entry_valid``, ``entry_data``, ``disp_credit``,
        ``overload_level``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
        ``cfg_wdata``
      - in
+     - 15
      - 550
      - 550
    * - ``notice_valid``, ``notice_data``, ``disp_valid``, ``disp_data``,
        ``cfg_rvalid``, ``cfg_rdata``, ``event_*``
      - out
+     - 0
      - 550
      - 550
    * - ``entry_ready``
      - out
+     - 0
      - 800
      - 800
    * - ``scan_in``
      - in
+     - 0
      - 550
      - 5,000
    * - ``scan_out``
      - out
+     - 0
      - 550
      - 5,000
    * - ``scan_en``, ``scan_mode``
      - in
+     - 
      - held at 0
      - held at 1
 

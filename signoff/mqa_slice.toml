@@ -28,15 +28,15 @@ output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.550]
+modes = ["func", "shift"]
+input_ns = [0.015, 0.550]
 output_ns = [0.0, 0.550]
 
+# Scan ports come from the tester's pins through the top, with no register of the top's before them
 [[timing.port]]
-name = "*"
-modes = ["shift"]
+name = "scan_*"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "*"
