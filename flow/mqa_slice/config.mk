@@ -56,7 +56,10 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/write_placed.tcl
 
 # Scan chains by clock port
+# Each chain takes the flops behind one clock gate in a row, since links between differently gated branches
+# see the skew between the branches and need hold buffers.
 export MQA_SCAN_CHAINS = clk {0 1 2 3}
+export MQA_SCAN_ORDER  = gate
 
 # Clock tree
 # Repair waits for the hook, which reads the constraints again so that the port budgets count from the built tree.
@@ -69,6 +72,7 @@ export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/cts_repair.tcl
 export MQA_SDC_FILE           = $(SDC_FILE)
 
 # Repair margins
-# The memory inputs need about 50 ps of hold, and hold in the top's flat timing reads a few ps worse than here.
+# Hold inside a slice reads at most 1.4 ps worse in the top's flat timing than in the slice's own run, and lost
+# 2 ps from global route to sign-off, so repair keeps 4 ps.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 4
