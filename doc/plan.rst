@@ -576,7 +576,7 @@ an outline of 178.2 x 110.16 um (core 19,012 um²), already reached 54.7%
 before the clock tree. The macros alone take 6,742 um² of that core, and the
 tree and the hold repair still had to be added, so the slice was enlarged.
 
-.. list-table:: Content of a slice, ``BUCKETS`` = 12
+.. list-table:: Content of a slice, ``BUCKETS`` = 12, base outline
    :header-rows: 1
 
    * - Content
@@ -586,34 +586,40 @@ tree and the hold repair still had to be added, so the slice was enlarged.
    * - four queue macros, 4 x 8.36 x 33.6 um
      - 1,124
    * - standard cells and taps after placement
-     - 3,887
+     - 3,885
    * - total after placement
-     - 10,629
-   * - trial clock tree and hold repair
-     - 572
-   * - total after the trial
-     - 11,201
+     - 10,627
+   * - clock tree and hold repair
+     - 164
+   * - total, routed
+     - 10,791
 
-At 52% utilization (cells, taps and macros over the core) the total after the
-trial needs a core of 11,201 / 0.52 = 21,540 um². The slice is therefore
-191.7 x 116.91 um (3,550 sites by 433 rows), whose core of 189.54 x
-114.75 um holds 21,750 um². The placed slice fills 48.9% of it and about
-51.5% after the trial tree. The trial used the flow's stock tree and hold
-repair, so the second figure is an estimate until the project's own tree is
-built. The banks are 84 um tall and leave a strip of 29.16 um along the band
-for the entry, throttle and dispatch logic.
+The clock tree and its hold repair add little, because the scan chains are
+stitched gate group by gate group, the memories are clocked ahead of the
+registers that write them, and the slice's inputs carry a minimum budget
+(see :doc:`slice_budgets`). About 830 hold cells remain, most of them HB
+delay cells.
 
 Top outline
 ^^^^^^^^^^^
 
 The slices stand in two rows of two, north row R0 and south row MX, so the
 ports of every slice face the band between the rows. The width takes the
-west core margin, two slices, the channel and the east column, 0.864 + 2 x
-191.7 + 10.908 + 44.828 = 440 um. The height takes two slices, the band and
-the core margins, 1.08 + 2 x 116.91 + 57.51 + 1.09 = 293.5 um. The die is
-440 x 293.5 um, which is 1.5:1. In the base outline the south row runs from
-y = 1.08 to 117.99 um, the band from 117.99 to 175.5 um (57.51 um) and the
-north row from 175.5 to 292.41 um.
+west core margin, two slices of width W, the channel and the east column,
+0.864 + 2W + 10.908 + 44.828 um. The height takes two slices of height H, the
+band and the core margins, 2.17 + 2H + 57.51 um. At 1.5:1 the slice must
+then be W = 1.5H + 16.46 um wide.
+
+At 52% utilization (cells, taps and macros over the core) the routed slice
+needs a core of 10,791 / 0.52 = 20,752 um², or (W - 2.16)(H - 2.16) with the
+core margins of 1.08 um. With W = 1.5H + 16.46 that gives H = 114.1 um. On
+the rows of 0.27 um and the sites of 0.054 um, the slice is 187.812 x
+114.21 um (3,478 sites by 423 rows), and its core of 185.652 x 112.05 um
+holds 20,802 um², which the routed slice fills to 51.9%. The die is 432.224
+x 288.1 um (1.5003:1, 124,524 um²), and the slice 21,450 um², within the
+outline goals of 126,750 and 21,850 um². In the base outline the south row
+runs from y = 1.08 to 115.29 um, the band from 115.29 to 172.8 um (57.51 um)
+and the north row from 172.8 to 287.01 um.
 
 The channel runs from the west slices to the first point of the 0.432 um
 placement grid at least 10.8 um beyond them, which makes it 10.908 um wide,
@@ -628,7 +634,7 @@ the height of the band at the east edge stays free for the egress register
 and the east pins.
 
 The band is sized by its wires and pins, not by its cells. The top's own
-logic takes about 3,500 um² after global placement, against some 29,900 um²
+logic takes about 3,500 um² after global placement, against some 29,000 um²
 of free rows in the band and the east column. The band height follows from
 the pin range and the late-change outline below.
 
@@ -636,20 +642,21 @@ Late-change outline
 ^^^^^^^^^^^^^^^^^^^
 
 The drop-copy recorder takes a strip of 6% of the height along the whole
-north edge, 17.61 um of the 293.5 um, so the die becomes 440 x 275.89 um.
-All four slices are copies of one hardened block, so both rows take the new
-slice outline. The slices keep their width, so that their pins keep their
-places, and lose 32 rows each, to 191.7 x 108.27 um (core 20,112 um²). With
-the same content that is 52.9% after placement and about 55.6% after the
-trial tree, within the limit of 56%. The RTL stays unchanged, and the new
+north edge, 17.28 um of the 288.1 um, so the die becomes 432.224 x
+270.82 um, 94.0% of the base height. All four slices are copies of one
+hardened block, so both rows take the new slice outline. The slices keep
+their width, so that their pins keep their places, and lose 25 rows each, to
+187.812 x 107.46 um (core 19,549 um²). The routed late-change slice fills
+55.0% of it, within the limit of 56%. The RTL stays unchanged, and the new
 netlist is proved equivalent to the base.
 
-The core loses 66 whole rows (17.82 um) to free the strip. The slices give up
-64 of them, so the band loses two rows (0.54 um) and keeps 56.97 um. That is
-what the pins need. They take 46.17 um and 1.08 um at either end (see `West
-and east pins`_), and the top of the base south row lies 8.64 um above that
-of the late-change one, so the late-change band must be 46.17 + 2 x 1.08 +
-8.64 = 56.97 um.
+The core loses 64 whole rows (17.28 um) to free the strip. The slices give up
+50 of them and the band 14, so the band keeps 53.73 um. That is what the
+pins need. They take 44.82 um and 1.08 um at either end (see `West and east
+pins`_), and the top of the base south row lies 6.75 um above that of the
+late-change one, so the late-change band must be 44.82 + 2 x 1.08 + 6.75 =
+53.73 um. A late-change slice with the band's height kept at 57.51 um would
+be 105.57 um high and fill 56.0% or more.
 
 .. list-table::
    :header-rows: 1
@@ -658,20 +665,20 @@ of the late-change one, so the late-change band must be 46.17 + 2 x 1.08 +
      - Base outline
      - Late-change outline
    * - die
-     - 440 x 293.5 um
-     - 440 x 275.89 um
+     - 432.224 x 288.1 um
+     - 432.224 x 270.82 um
    * - slice
-     - 191.7 x 116.91 um, about 51.5%
-     - 191.7 x 108.27 um, about 55.6%
+     - 187.812 x 114.21 um, 51.9%
+     - 187.812 x 107.46 um, 55.0%
    * - south row
-     - y = 1.08 to 117.99 um
-     - y = 1.08 to 109.35 um
+     - y = 1.08 to 115.29 um
+     - y = 1.08 to 108.54 um
    * - band
-     - y = 117.99 to 175.5 um (57.51 um)
-     - y = 109.35 to 166.32 um (56.97 um)
+     - y = 115.29 to 172.8 um (57.51 um)
+     - y = 108.54 to 162.27 um (53.73 um)
    * - north row
-     - y = 175.5 to 292.41 um
-     - y = 166.32 to 274.59 um
+     - y = 172.8 to 287.01 um
+     - y = 162.27 to 269.73 um
 
 The exact edges are set in :doc:`top_floorplan`. AHB, scan, clock and reset
 pins move down with the north edge and keep their order.
@@ -683,26 +690,26 @@ Over a slice the top routes only on vertical M7, so a west or east pin must
 sit beside the band. West and east pins also keep their exact positions in
 the late change, so they are placed only where both outlines have band. That
 range runs from the top of the base south row to the bottom of the
-late-change north row, y = 117.99 to 166.32 um. The pins stand 1.08 um
-inside it, from y = 119.07 to 165.24 um (46.17 um), which holds 962 M4 tracks
-and 721 M6 tracks.
+late-change north row, y = 115.29 to 162.27 um. The pins stand 1.08 um
+inside it, from y = 116.37 to 161.19 um (44.82 um), which holds 933 M4 tracks
+and 700 M6 tracks.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Share of the 1,683 tracks
+     - Share of the 1,633 tracks
    * - west
      - 4 x (1 + 160 + 1 + 1 + 64) = 908
-     - 54%
+     - 56%
    * - east
      - 1 + 256 + 1 + 1 + 1 + 16 = 276
-     - 16%
+     - 17%
 
-On M4 alone the west pins would take 43.6 um, 94% of the range, so they are
+On M4 alone the west pins would take 43.6 um, 97% of the range, so they are
 spread over M4 and M6. The north pins stand in the channel, 1.08 um clear of
-each slice, from x = 193.644 to 202.392 um, where 183 M5 tracks take the 139
+each slice, from x = 189.756 to 198.504 um, where 182 M5 tracks take the 139
 pins.
 
 M7 reservation
@@ -710,14 +717,15 @@ M7 reservation
 
 The chip keeps a third of the M7 tracks over the block for its own buses, and
 those tracks must be continuous. M7 runs vertically at a pitch of 64 nm, so
-the 440 um width has 6,875 tracks. In every period of 150 tracks (9.6 um) the
-first 50 are reserved, which makes 46 groups of 50 tracks, 2,300 tracks or
-33.5%. Each group is blocked over the full height for signals and supply
-landings, in both outlines, since the groups depend only on the width. The
-abstract leaves them open. The global router holds back a further share of
-the remaining M7 capacity, so that its plan leaves a third free where a
-blockage covers only part of a routing cell. Over a slice, which is 191.7 um
-wide, the top keeps 2,000 of about 3,000 tracks for itself.
+the 432.224 um width has 6,754 tracks. In every period of 150 tracks (9.6 um)
+the first 50 are reserved, which makes 45 groups of 50 tracks and 4 tracks
+of a 46th at the east edge, 2,254 tracks or 33.4%. Each group is blocked over
+the full height for signals and supply landings, in both outlines, since the
+groups depend only on the width. The abstract leaves them open. The global
+router holds back a further share of the remaining M7 capacity, so that its
+plan leaves a third free where a blockage covers only part of a routing
+cell. Over a slice, which is 187.8 um wide, the top keeps about 1,960 of
+2,930 tracks for itself.
 
 IR drop budget
 ^^^^^^^^^^^^^^

@@ -30,24 +30,24 @@ All coordinates are in micrometres from the lower-left corner of the die.
      - Base
      - Late change
    * - Die
-     - 440.000 x 293.500
-     - 440.000 x 275.890
+     - 432.224 x 288.100
+     - 432.224 x 270.820
    * - Core
-     - (0.864, 1.080) to (439.074, 292.410)
-     - (0.864, 1.080) to (439.074, 274.590)
+     - (0.864, 1.080) to (431.298, 287.010)
+     - (0.864, 1.080) to (431.298, 269.730)
    * - Rows of the core
-     - 1,079
-     - 1,013
+     - 1,059
+     - 995
    * - Slice outline
-     - 191.700 x 116.910
-     - 191.700 x 108.270
+     - 187.812 x 114.210
+     - 187.812 x 107.460
 
 The site is 0.054 x 0.270 um. Slices are placed on a grid of 0.432 um in x,
 the least common multiple of the site width and the M5 pitch (0.048 um), so
 that both the rows and the slice's M5 pins fall on the top's grid. The core
 starts at 0.864 um (two grid steps) in x and at 1.080 um (four rows) in y,
-and it is 8,115 sites wide. The slice is 3,550 sites wide (191.700 um), and
-the base slice is 433 rows high (116.910 um). A ring macro must also have its M4 pins on the top's
+and it is 7,971 sites wide. The slice is 3,478 sites wide (187.812 um), and
+the base slice is 423 rows high (114.210 um). A ring macro must also have its M4 pins on the top's
 M4 tracks (0.012 um plus a multiple of 0.048 um). The floorplan script moves
 each ring macro away from the band by whole rows until that holds.
 
@@ -59,8 +59,9 @@ band takes all rows between them. The west slices stand at the core's west
 edge. The east slices stand on the first grid point at least 10.8 um beyond
 the west slices, which leaves a channel of 10.908 um, below the 12 um limit.
 The die is two slices, the channel and an east column of 44.828 um wide
-(440 um), and two slices and a band of 57.510 um high with the core margins
-(293.5 um), which is 1.5:1.
+(432.224 um), and two slices and a band of 57.510 um high with the core margins
+(288.1 um), which is 1.5:1. The derivation from the slice's utilization is in
+:doc:`plan`.
 
 .. list-table::
    :header-rows: 1
@@ -73,13 +74,13 @@ The die is two slices, the channel and an east column of 44.828 um wide
    * - ``u_slice0``
      - north-west
      - R0
-     - (0.864, 175.500)
-     - (0.864, 166.320)
+     - (0.864, 172.800)
+     - (0.864, 162.270)
    * - ``u_slice1``
      - north-east
      - R0
-     - (203.472, 175.500)
-     - (203.472, 166.320)
+     - (199.584, 172.800)
+     - (199.584, 162.270)
    * - ``u_slice2``
      - south-west
      - MX
@@ -88,8 +89,8 @@ The die is two slices, the channel and an east column of 44.828 um wide
    * - ``u_slice3``
      - south-east
      - MX
-     - (203.472, 1.080)
-     - (203.472, 1.080)
+     - (199.584, 1.080)
+     - (199.584, 1.080)
 
 .. list-table::
    :header-rows: 1
@@ -98,25 +99,25 @@ The die is two slices, the channel and an east column of 44.828 um wide
      - Base
      - Late change
    * - Band (y)
-     - 117.990 to 175.500 (57.510 um, 213 rows)
-     - 109.350 to 166.320 (56.970 um, 211 rows)
+     - 115.290 to 172.800 (57.510 um, 213 rows)
+     - 108.540 to 162.270 (53.730 um, 199 rows)
    * - Channels (x)
-     - 192.564 to 203.472
-     - 192.564 to 203.472
+     - 188.676 to 199.584
+     - 188.676 to 199.584
    * - East column (x)
-     - 395.172 to 440.000
-     - 395.172 to 440.000
+     - 387.396 to 432.224
+     - 387.396 to 432.224
 
 The band height is set by wires, not by cells. The top's own logic, merger
 buffers included, takes about 3,500 um2 after global placement and its
 repair (15,628 cells), and the band and the east column offer about
-29,900 um2 of free rows (28,900 in the late-change outline). At the x of the
+29,000 um2 of free rows (27,000 in the late-change outline). At the x of the
 channel, about 960 signals cross the band from west to east: the two west
 slices' dispatch buses (348), the entries and notices of the two east slices
 (454) and the configuration and event buses. The band holds 2,097 tracks on
 M4 and M6 in the base outline (1,199 and 898), or 1,572 after the global
 router's 25% reserve, so the crossing takes about 60% of them. The
-late-change band still holds 1,557.
+late-change band still holds 1,469, so there the crossing takes about 65%.
 
 The channels carry the north pins' wires and the supply only. They hold a
 placement blockage, and the tap script drops every row piece narrower than
@@ -126,7 +127,7 @@ Ring macros
 ^^^^^^^^^^^
 
 The two ``fakeram7_256x256`` macros sit flush with the east edge of the core
-at x = 405.810, one above and one below the band, with their pin edge (west)
+at x = 398.034, one above and one below the band, with their pin edge (west)
 toward the column's logic. The macro whose instance name sorts first is the
 north one. The strip of 10.638 um between the east slices and the macros
 keeps its rows (6.638 um after the 2 um halos) for the ring's read and write
@@ -141,21 +142,21 @@ logic. Most of that logic stands in the band, in front of the macros' pins.
      - Late-change origin
    * - north
      - R0
-     - (405.810, 179.280)
-     - (405.810, 168.480)
+     - (398.034, 174.960)
+     - (398.034, 166.320)
    * - south
      - MX
-     - (405.810, 31.320)
-     - (405.810, 22.680)
+     - (398.034, 29.160)
+     - (398.034, 20.520)
 
 Pins
 ----
 
 West and east pins must sit beside the band in both outlines, because over a
 slice the top has only vertical M7. The band common to both outlines runs from
-y = 117.990 (the top of the base south row) to y = 166.320 (the bottom of the
-late-change north row). Pins are placed 1.080 um inside it, from y = 119.070
-to 165.240 (46.17 um), on the same tracks in both outlines.
+y = 115.290 (the top of the base south row) to y = 162.270 (the bottom of the
+late-change north row). Pins are placed 1.080 um inside it, from y = 116.370
+to 161.190 (44.82 um), on the same tracks in both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -170,31 +171,31 @@ to 165.240 (46.17 um), on the same tracks in both outlines.
        ``entry{k}_ready``, ``notice{k}_valid``, ``notice{k}_data[0..63]``
      - 908
      - M4 and M6 in turn
-     - y 119.070 to 165.240
+     - y 116.370 to 161.190
    * - east, north to south
      - ``egress_valid``, ``egress_data[0..255]``, ``egress_link_up``,
        ``credit_return``, ``replay_request``, ``replay_start[0..15]``
      - 276
      - M4 and M6 in turn
-     - y 119.070 to 165.240
+     - y 116.370 to 161.190
    * - north, west to east
      - ``scan_en``, ``scan_mode``, ``scan_in[0..19]``, AHB inputs, ``hclk``,
        ``hresetn``, ``clk``, ``rst_n``, AHB outputs, ``scan_out[0..19]``
      - 139
      - M5
-     - x 193.644 to 202.392
+     - x 189.756 to 198.504
    * - south
      - none
      - 0
      -
      -
 
-The 46.17 um range holds 962 M4 tracks and 721 M6 tracks. The 908 west pins
-take 454 of each, so the pins on one layer stand 0.102 um apart on average.
+The 44.82 um range holds 933 M4 tracks and 700 M6 tracks. The 908 west pins
+take 454 of each, so the pins on one layer stand 0.099 um apart on average.
 That keeps at least two M4 tracks or one M6 track between neighbours. The
 ports of ``u_slice0`` and ``u_slice1`` take the upper half of the range and
 those of ``u_slice2`` and ``u_slice3`` the lower half. The north pins lie inside the channel between the
-north slices, 1.080 um clear of each slice, where 183 M5 tracks take 139 pins.
+north slices, 1.080 um clear of each slice, where 182 M5 tracks take 139 pins.
 
 In the late-change outline the north pins keep their x positions and order
 and move down with the north edge.
@@ -269,13 +270,13 @@ above and below the pad's centre. Only pads that lie wholly on the die count.
      - 376
      - ``flow/cordoba_mqa/power_sources_base.toml``
    * - late change
-     - 54
+     - 45
      - 40
-     - 376
+     - 340
      - ``flow/cordoba_mqa/power_sources_late.toml``
 
 Both files are written by ``flow/cordoba_mqa/bump_sources.py`` (for example
-``python3 flow/cordoba_mqa/bump_sources.py 440 275.89 late``). You give one of
+``python3 flow/cordoba_mqa/bump_sources.py 432.224 270.82 late``). You give one of
 them to the sign-off configuration of its outline as a second entry of
 ``include``. The static drop limit of the top's grid is 2.0% of the supply, and
 the slices keep 1.0% of the 3% budget.
@@ -284,9 +285,9 @@ Reserved M7 tracks
 ------------------
 
 The chip keeps a third of the M7 tracks over the block for its own buses.
-M7 tracks lie at x = 0.016 + 0.064t, 6,875 of them across the die. In every
-period of 150 tracks (9.6 um) the first 50 are reserved, which makes 46 groups
-and 2,300 tracks (33.5%). Each group is blocked over the full height of the
+M7 tracks lie at x = 0.016 + 0.064t, 6,754 of them across the die. In every
+period of 150 tracks (9.6 um) the first 50 are reserved, which makes 45 whole
+groups and 4 tracks of a 46th at the east edge, 2,254 tracks (33.4%). Each group is blocked over the full height of the
 die, from x = 9.6k to 9.6k + 3.168, for signals and supply alike. The groups
 depend only on the die width, so they are the same in both outlines. The
 global router also holds back 34% of the remaining M7 capacity, so its plan
@@ -314,14 +315,16 @@ Routing layers
 Late-change outline
 -------------------
 
-The drop-copy recorder takes 6% of the block height (17.61 um) along the
-whole north edge, so the die becomes 440 x 275.89 um. The core keeps its south
-edge and loses 66 rows. The RTL is unchanged, and the late-change netlist
-must be proved equivalent to the base.
+The drop-copy recorder takes 6% of the block height (17.28 um) along the
+whole north edge, so the die becomes 432.224 x 270.82 um. The core keeps its
+south edge and loses 64 rows. The RTL is unchanged, and the late-change
+netlist must be proved equivalent to the base.
 
-The slices keep their width and are reshaped to 191.700 x 108.270 um
-(401 rows), so that the band keeps 56.970 um. The slice's own layout gives
-the utilization of both outlines (cells, taps and macros over the core).
+The slices keep their width and are reshaped to 187.812 x 107.460 um
+(398 rows, 25 fewer), and the band gives up 14 rows, to 53.730 um. With the
+band kept at 57.510 um the slices would be 105.570 um high and fill 56.0%.
+The slice's own layout gives the utilization of both outlines (cells, taps
+and macros over the core).
 
 .. list-table::
    :header-rows: 1
@@ -329,26 +332,20 @@ the utilization of both outlines (cells, taps and macros over the core).
    * - Slice
      - Core (um2)
      - Placed
-     - After a trial clock tree and hold repair
-   * - base, 191.700 x 116.910
-     - 21,750
-     - 10,629 um2, 48.9%
-     - 11,201 um2, 51.5%
-   * - late change, 191.700 x 108.270
-     - 20,112
-     - 10,633 um2, 52.9%
-     - 11,192 um2, 55.6%
+     - Routed
+   * - base, 187.812 x 114.210
+     - 20,802
+     - 10,627 um2, 51.1%
+     - 10,791 um2, 51.9%
+   * - late change, 187.812 x 107.460
+     - 19,549
+     - 10,628 um2, 54.4%
+     - 10,757 um2, 55.0%
 
-The trial used the flow's stock clock tree and hold repair at both corners,
-which added 5,383 hold buffers, mostly on the scan shift paths. The tree
-will be rebuilt with the project's own settings, so both figures are
-estimates. One row fewer in the late-change slice would give 55.9%, and two
-rows fewer 56.1%, which is over the limit.
-
-The band then runs from y = 109.350 to 166.320. West and east pins keep their
+The band then runs from y = 108.540 to 162.270. West and east pins keep their
 exact positions, which lie in the common band, and the north pins move down
 with the north edge. The ring macros keep their x and their orientation and
-move with the band to y = 168.480 and 22.680.
+move with the band to y = 166.320 and 20.520.
 
 Scan
 ----

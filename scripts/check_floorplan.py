@@ -8,8 +8,10 @@ import sys
 import odb
 
 CHANNEL_MAX_UM = 12.0
-SLICE_UTILIZATION_PCT = (52.0, 56.0)
-TREE_GROWTH_PCT = (4.0, 8.0)
+SLICE_UTILIZATION_PCT = {"base": (51.8, 52.2), "late": (52.0, 56.0)}
+TREE_GROWTH_PCT = (1.0, 3.0)
+TOP_ASPECT = (1.5, 0.005)
+LATE_HEIGHT_SHARE = (0.94, 0.0005)
 M7_RESERVED_SHARE = 1.0 / 3.0
 LEVELS = {
     "cordoba_mqa": {
@@ -32,7 +34,7 @@ LEVELS = {
         "edges": {"west": [], "east": [], "north": [], "south": ["*"]},
     },
 }
-SECTIONS = ["settings", "utilization", "macros", "orientation", "channels", "pin sides",
+SECTIONS = ["settings", "outline", "utilization", "macros", "orientation", "channels", "pin sides",
             "pin band", "scan chains", "routing layers", "M7 share"]
 
 results = {}
@@ -53,7 +55,7 @@ def report(section, passed, text):
 def flow_settings(config, overrides):
     names = ["DESIGN_NAME", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
              "DIE_AREA", "MQA_PIN_BAND", "MQA_M7_PERIOD_TRACKS", "MQA_M7_RESERVED_TRACKS", "MQA_M7_ADJUSTMENT",
-             "FASTROUTE_TCL"]
+             "FASTROUTE_TCL", "FLOW_VARIANT"]
     command = ["make", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
                f"DESIGN_CONFIG={os.path.abspath(config)}", *overrides, *[f"print-{name}" for name in names]]
     output = subprocess.run(command, check=True, capture_output=True, text=True).stdout
@@ -122,6 +124,26 @@ report("settings", layer_ok and die_ok,
        f"routing {settings['MIN_ROUTING_LAYER']}-{settings['MAX_ROUTING_LAYER']} (wanted up to {level['top_layer']}), "
        f"die {settings['DIE_AREA']} {'matches' if die_ok else 'differs from'} the layout")
 
+# Outline of the top: 1.5:1 in the base outline, and 94% of the base height in the late one
+variant = settings.get("FLOW_VARIANT", "base")
+if is_top and variant == "base":
+    aspect = die.dx() / die.dy()
+    wanted, tolerance = TOP_ASPECT
+    report("outline", abs(aspect - wanted) <= tolerance,
+           f"{um(die.dx()):.3f} x {um(die.dy()):.3f} um, aspect {aspect:.4f}, wanted {wanted} within {tolerance}")
+elif is_top:
+    base = flow_settings(os.path.join(os.path.dirname(config), "config.mk"), overrides)
+    base_height = float(base["DIE_AREA"].split()[3])
+    share = um(die.dy()) / base_height
+    wanted, tolerance = LATE_HEIGHT_SHARE
+    base_width = float(base["DIE_AREA"].split()[2])
+    report("outline", abs(share - wanted) <= tolerance and abs(um(die.dx()) - base_width) < 1e-6,
+           f"{um(die.dx()):.3f} x {um(die.dy()):.3f} um, {100 * share:.2f}% of the base height of {base_height:g} um "
+           f"and {'the' if abs(um(die.dx()) - base_width) < 1e-6 else 'not the'} base width, wanted "
+           f"{100 * wanted:g}% within {100 * tolerance:g}%")
+else:
+    report("outline", True, f"{um(die.dx()):.3f} x {um(die.dy()):.3f} um; a slice's outline follows its utilization")
+
 # Cells, taps and macros over the core
 instances = list(block.getInsts())
 used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in instances
@@ -131,13 +153,15 @@ if is_top:
     report("utilization", True, f"{utilization:.1f}% of the core; the 52 to 56% target is held at the slice level")
 else:
     # Before the clock tree, the window is taken back by the area that the tree and hold repair will add
-    low, high = SLICE_UTILIZATION_PCT
+    if variant not in SLICE_UTILIZATION_PCT:
+        finish(1, f"check_floorplan: FAIL: no utilization target for outline {variant}")
+    low, high = SLICE_UTILIZATION_PCT[variant]
     clock_net = block.findBTerm("clk").getNet()
     untreed = clock_net is not None and len(clock_net.getITerms()) > 64
     stage = "the final layout"
     if untreed:
-        low = round(low / (1 + TREE_GROWTH_PCT[1] / 100), 1)
-        high = round(high / (1 + TREE_GROWTH_PCT[0] / 100), 1)
+        low = round(low / (1 + TREE_GROWTH_PCT[1] / 100), 2)
+        high = round(high / (1 + TREE_GROWTH_PCT[0] / 100), 2)
         stage = f"a layout without its clock tree ({TREE_GROWTH_PCT[0]:g} to {TREE_GROWTH_PCT[1]:g}% growth to come)"
     report("utilization", low <= utilization <= high,
            f"{utilization:.1f}% of the core, wanted {low} to {high}% for {stage}")

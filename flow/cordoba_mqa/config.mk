@@ -32,8 +32,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB) $(RING_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB) $(RING_LIB)
 
 # Floorplan
-export DIE_AREA            = 0 0 440 293.5
-export CORE_AREA           = 0.864 1.08 439.074 292.41
+export DIE_AREA            = 0 0 432.224 288.1
+export CORE_AREA           = 0.864 1.08 431.298 287.01
 export MQA_CHANNEL         = 10.8
 export MQA_SLICE_GRID      = 0.432
 export MQA_RING_GAP        = 2.0
@@ -41,7 +41,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export TAPCELL_TCL         = $(TOP_FLOW)/tapcell.tcl
 
 # Pins
-export MQA_PIN_BAND  = 117.99 166.32
+export MQA_PIN_BAND  = 115.29 162.27
 export MQA_PIN_INSET = 1.08
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 

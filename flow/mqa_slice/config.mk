@@ -36,8 +36,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
 # Floorplan
-export DIE_AREA  = 0 0 191.7 116.91
-export CORE_AREA = 1.08 1.08 190.62 115.83
+export DIE_AREA  = 0 0 187.812 114.21
+export CORE_AREA = 1.08 1.08 186.732 113.13
 export POST_FLOORPLAN_TCL  = $(SLICE_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.08
