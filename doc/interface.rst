@@ -349,6 +349,20 @@ counted. To sustain one update a cycle, an engine that returns a credit
 ``d`` cycles after it receives the word must grant at least ``d`` + 8
 credits.
 
+Returned credits also pace the pops of a slice. Take a slice whose words alone
+wait in the merger, with its merger buffer full, no egress credit held, no
+replay running and no shed due. Each ``credit_return`` pulse then frees one
+place in that buffer, and the slice pops the head of its highest waiting class
+exactly 6 cycles after the edge that samples the pulse. The pop, which reads
+the bank and clears the pending bit, follows the credit through the input
+register, the credit count, the merger's pick, the merger's and the slice's
+dispatch credit registers and the dispatcher's credit count, with no
+arbitration on the way. Pulses every P cycles therefore pop the slice every P
+cycles, so you can set from the pins the rate at which one bank is read. At
+the pins, a requote of the popped slot that the port takes up to 2 cycles
+after the edge that samples the pulse is coalesced into the popped word, and
+one taken 3 or more cycles after it is a new quote.
+
 The block cannot tell a ``credit_return`` pulse or a ``replay_request`` that
 the engine sent before a core reset from a new one. The engine must
 therefore have none of them on its way when ``egress_link_up`` rises. Every

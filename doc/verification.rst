@@ -13,19 +13,56 @@ Design of the bench
 
 The bench has four parts around the block.
 
-* Entry drivers offer words on each west port from a queue and hold
+* A core driver offers words on each west port from a queue and holds
   ``entry{k}_valid`` until the word is taken. Every entry carries a unique
   entry reference and a unique bid price, so each notice and each egress
   word can be traced back to one entry.
-* A matching-engine model grants credits when ``egress_link_up`` rises,
-  returns one credit a set number of cycles after each word it receives,
-  can withhold credits, grant extra ones and request replays.
+* A matching-engine model, inside the same driver, grants credits when
+  ``egress_link_up`` rises, returns one credit a set number of cycles after
+  each word it receives, and can withhold credits, return them at a fixed
+  period, grant extra ones and request replays.
 * An AHB-Lite master on ``hclk`` runs single and back-to-back transfers,
-  can stand in for a foreign slave's wait states, and drops its transfers
-  on a bus reset. ``ahb_hready`` is the slave's own ``ahb_hreadyout``, as
-  on a bus with one slave.
+  IDLE transfers and transfers to a foreign slave with its wait states, and
+  drops its transfers on a bus reset. Apart from those wait states,
+  ``ahb_hready`` is the slave's own ``ahb_hreadyout``, as on a bus with one
+  slave.
 * Monitors record every transfer, notice and egress word in the model and
   check the pins in every cycle.
+
+Each input pin has exactly one process that drives it. The core driver
+drives the entry ports, ``credit_return`` and the replay request at every
+falling ``clk`` edge, and the AHB master drives the AHB inputs at the falling
+``hclk`` edge, both with nonblocking assignments. The test tasks never write
+these pins. They queue offers and requests (withhold, return period, extra
+credits, replay), each stamped with the simulation time, and the driver
+applies only what was queued before the edge it runs at. Tasks count core
+cycles on an event that the driver raises after each drive, and an AHB
+access returns to its caller at the next such event. Whatever order the
+simulator picks among the processes at an edge, what a task queues reaches
+the pins at the next falling edge, and the task reads the driver's state as
+it stands after the drive. The rules in detail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where order could matter
+     - Rule
+   * - task and core driver at a falling ``clk`` edge
+     - an offer or request takes effect at the first falling edge after it
+       was queued, never at the edge itself
+   * - task and core driver, reads
+     - tasks wake on the driver's event, after it has driven
+   * - AHB access and core side
+     - the access returns at the next driver event, and the master stamps it
+       in core cycles from the simulation time, an edge at that very time
+       counted as passed
+   * - random values
+     - the core driver's fill, the AHB master's fill and the stimulus each
+       draw from their own generator, one value a statement, since the order
+       in which a simulator evaluates the operands of one expression is free
+   * - reset pins and rising edges
+     - ``rst_n`` and ``hresetn`` move 1 ps later where they would fall on a
+       rising edge of either clock
 
 The reference model keeps one record for each slice and one for the link.
 Because the specification leaves pipeline delays free, the slice model
@@ -75,6 +112,12 @@ Register reads in the ``registers`` and ``reset_core`` runs are compared
 in all 32 bits. The register map gives the fields of each register, and the
 bench expects every bit outside them to read as zero, as for an unmapped
 address.
+
+Every run ends by reading all event counters over AHB and comparing them
+with the model's counts of what the pins showed. The ``coalesce`` and
+``shed`` runs also compare ``COUNT_SHED`` of every slice with the shed
+notices at its port after each step in which sheds meet rejects, once the
+block is idle, and each such compare must see at least one shed.
 
 The pin monitors check the resets at rising clock edges. Edge 1 is the
 first rising ``clk`` edge after ``rst_n`` changes, and a value sampled at
@@ -185,12 +228,17 @@ Runs
        until the port is held for two cycles or more. Then, in each bank of
        every slice, class 0 heads are shed every cycle while new class 3
        series and requotes of the same bank wait in its write buffer, and
-       every port must be held for two cycles or more. Last, in each bank of
-       every slice, credits return every 2, 3 and 5 cycles (P), so that the
-       bank is popped at that rate, and bursts of 2P entries to the bank at
-       every phase must pass without a hold. Without credit every requote
-       must coalesce.
-     - Coalescing and dispatch, Notices, Where requests meet
+       every port must be held for two cycles or more. After the contention
+       and after each bank, the shed counters must match the shed notices.
+       In every slice, with its merger buffer full and no egress credit, one
+       credit is returned and the class 3 head that it pops is requoted 0 to
+       8 cycles later. Requotes up to 2 cycles after the credit must coalesce
+       and later ones must be new. Last, in each bank of every slice,
+       credits return every 2, 3 and 5 cycles (P), so that the bank is
+       popped at that rate, and bursts of 2P entries to the bank at every
+       phase must pass without a hold. Without credit every requote must
+       coalesce.
+     - Coalescing and dispatch, Notices, Credits, Where requests meet
      - R1, R3, R4, S1, S6
    * - ``queue``
      - Fills class 1 of slice 0 and class 0 of slice 3 to 128, then checks
@@ -214,7 +262,8 @@ Runs
        cycle) and with words held in the merger without credit (every cycle
        congested). ``OVERLOAD_HIGH`` and ``OVERLOAD_LOW`` are set one
        beyond, at and one short of the count, and the level must hold, or
-       step one way to 0 or 3.
+       step one way to 0 or 3. The shed counters must match the shed
+       notices after the contention rounds and at the natural level.
      - Overload and shedding, Notices, Overload level
      - R4, S2
    * - ``replay``
@@ -316,10 +365,40 @@ Results
 
 With the RTL and bench of this revision, every run passes in Verilator at
 bench seeds 1 to 5, and every run passes four-state in the simulator at the
-same seeds. The sign-off bench check measures 7.7 s of CPU for the twelve
-runs together at the slice level and 8.2 s at the top. The ``throttle`` run
+same seeds. The sign-off bench check measures 8.2 s of CPU for the twelve
+runs together at the slice level and 7.8 s at the top. The ``throttle`` run
 takes about 3.5 s of them, most of it in the saturated bucket (65,600
 cycles, 77 us of simulated time).
+
+Since no result depends on the order of processes at an edge or of operands
+in an expression, a run prints the same progress lines, cycle for cycle, in
+each simulator that was tried. The table compares them. The simulator's Verilator front end
+is the one that ``make bench-seeds`` uses, and the sign-off check builds its
+own Verilator model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs compared
+     - Previous bench
+     - This bench
+   * - Verilator front end against four-state, seed 1
+     - 12 of 12 the same
+     - 12 of 12 the same
+   * - Verilator front end against four-state, seeds 1 to 5
+     - not compared
+     - 60 of 60 the same
+   * - sign-off Verilator model against the front end, the sign-off runs
+     - 9 of 11 the same, ``throttle`` and ``reset_core`` differ
+       (``reset_both`` not compared)
+     - 12 of 12 the same
+
+With the previous bench, ``throttle`` and ``reset_core`` drew several random
+values in one expression, and the two Verilator builds evaluate those
+operands in different orders. Both runs passed in each, but on different
+stimulus. The order of the drivers and the tasks at the falling edge never
+showed as a difference, because the simulators at hand happen to run those
+processes in the same order.
 
 You repeat the seed runs with ``make bench-seeds``, which is defined in the
 tools folder. It builds the bench with the simulator's Verilator-compatible
@@ -358,8 +437,8 @@ write-buffer fault:
 
 .. code-block:: text
 
-   bench-seeds: coalesce.seed1: FAIL (exit 1) ERROR at cycle 6309: coalesce:
-   port 0 held 2 cycles in a burst of 4 to bank 0, popped every 2 cycles
+   bench-seeds: coalesce.seed1: FAIL (exit 1) ERROR at cycle 10566: coalesce:
+   port 0 held 2 cycles in a burst of 6 to bank 0, popped every 3 cycles
    bench-seeds: 88 of 96 runs passed
 
 .. list-table::
@@ -484,13 +563,44 @@ the new ones were caught.
 
 One survivor remains: in the notice unit of slice 1, the shed that is in
 its bank read is counted inverted when the unit decides whether another
-shed may be picked. It moves some sheds by a cycle, and so changes which
-stale heads are shed rather than dispatched and which entries later meet a
-full class queue, but every shed still gets exactly one notice. With the
-mutant planted in every slice of a copy of the RTL, every run at seed 1
-passed, and only ``workload`` gave a different notice sequence (7,351
-notices against 7,352). The specification leaves the shed cycle and the
-delay to its notice free, so no check at the pins can tell the two apart.
+shed may be picked (mutant 9 of the first draw at the top). While the
+notice port is contended, it holds a shed back by a cycle where none is in
+the bank read and lets one through a cycle early where one is. That changes
+which stale heads are shed rather than dispatched and which entries later
+meet a full class queue, but every shed still gets exactly one notice and
+one count. The shed counters, now compared with the shed notices after each
+contention step of the ``coalesce`` and ``shed`` runs, match under the
+mutant as well.
+
+The mutant was planted in slice 1 alone in a copy of the RTL outside the
+repository. Every run passed at seed 1, and ``coalesce`` and ``shed`` printed
+the same progress lines and counts as on the RTL. Only ``workload`` shows it
+at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``workload``, seed 1
+     - RTL
+     - Mutant in slice 1
+   * - slice 1 entries accepted
+     - 2,820
+     - 2,817
+   * - slice 1 class-queue-full rejects
+     - 180
+     - 183
+   * - slice 1 sheds
+     - 1,648
+     - 1,648
+   * - slice 1 updates sent
+     - 902
+     - 899
+   * - updates sent by all slices
+     - 3,655
+     - 3,649
+
+The specification leaves free the cycle in which a shed is made and the
+delay to its notice, so no check at the pins can tell the two apart.
 
 Each of the ten survivors in the table was also planted by hand in a copy
 of the RTL outside the repository, and the run listed failed on it. The
@@ -498,10 +608,11 @@ saturated-bucket check was seen to fail on a copy whose bucket did not
 saturate.
 
 The check of the present RTL draws at each level, and the slice's mutants
-are carried by all four slices of the top's bench. With the bench of the
-previous revision the slice level left two survivors of 30. The table gives
-the figures of that check and of the check with the bench of this revision,
-on the same draws.
+are carried by all four slices of the top's bench. An earlier bench left
+two survivors of 30 at the slice level, which the table after the next one
+lists. The table gives the figures of that check, of the check with the
+bench before its drive order was fixed, and of the check with the bench of
+this revision, all on the same draws.
 
 .. list-table::
    :header-rows: 1
@@ -509,16 +620,19 @@ on the same draws.
    * - Level
      - Draw
      - Needed
-     - Previous bench
+     - Earlier bench
+     - Before the drive order
      - This bench
    * - ``mqa_slice``
      - all modules
      - 26 of 30
      - 28
      - 30
+     - 30
    * - ``mqa_slice``
      - control logic
      - 14 of 20
+     - 20
      - 20
      - 20
    * - ``cordoba_mqa``
@@ -526,9 +640,11 @@ on the same draws.
      - 26 of 30
      - 29
      - 29
+     - 29
    * - ``cordoba_mqa``
      - control logic
      - 14 of 20
+     - 20
      - 20
      - 20
 
@@ -557,15 +673,19 @@ and order intact, because the kept copy equals the macro word and drains
 before any newer write of its bank. It makes the buffer full one pop early,
 so the entry stage stalls where the specification allows no stall. A burst
 of 2P entries against pops every P cycles holds the port under the fault
-unless the first entry of the burst meets a pop. The step relies on a fixed
-delay from ``credit_return`` to the pop that it pays for, which holds while
-one slice alone has words in the merger.
+unless the first entry of the burst meets a pop. The step relies on the
+pops following the returned credits at a fixed delay while one slice alone
+has words in the merger. The interface specification states that delay
+(Egress, Credits), and the credit race of the ``coalesce`` run checks it at
+the pins before the bursts.
 
 Both were planted by hand in copies of the RTL outside the repository, the
 second in every bank and, as the check draws it, in bank 3 alone. The
 ``registers`` and ``reset_core`` runs failed on the first, and the
 ``coalesce`` run on the second (in bank 3 alone, 7 to 9 of the 10 bursts of
-each slice were held). The same runs pass on the RTL.
+each slice were held). The same runs pass on the RTL. With the bench of
+this revision, the copy with the fault in every bank holds 5 to 10 of the 10
+bursts of each bank at seed 1.
 
 Coverage
 --------
@@ -601,8 +721,8 @@ What is not covered
 * Exact timing inside the block. Throttle outcomes near a rollover are
   checked only in runs without entry stalls, because a stall moves the
   throttle cycle. The cycle in which a shed happens is bounded only from
-  below, and the cycle in which a ``LIMIT`` write takes effect only to its
-  access.
+  below, which leaves the surviving mutant of the notice unit unseen, and
+  the cycle in which a ``LIMIT`` write takes effect only to its access.
 * Strict priority between classes is checked only while a full slice
   drains with no new entries. Round-robin fairness of the merger is not
   checked.
@@ -616,9 +736,6 @@ What is not covered
   an event to its notice, which the specification leaves free.
 * Scan. ``scan_en`` and ``scan_mode`` are held low, and the scan shift
   simulation is a separate script.
-* The cycle in which a stimulus task's offer is first driven. The entry and
-  engine drivers run at the falling edge with blocking stores, as do the
-  tasks that queue offers, so the order of the two on that edge is left to
-  the simulator, which warns of it. The checks do not depend on it, and
-  every run passes in Verilator and in the simulator, but a burst of the
-  ``coalesce`` step can start one cycle later in another simulator.
+* The delay from ``credit_return`` to the pop itself. The pins show only
+  its difference from the entry path, through the requote race of the
+  ``coalesce`` run.
