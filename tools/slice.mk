@@ -93,7 +93,7 @@ slice-image:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ASAP7_DIR) CELL_LEFS="$(SLICE_LEFS)" PLACED_DEF=$(SLICE_RESULTS)/3_place.def \
 	IMAGE=$(abspath $(SLICE_BUILD))/slice_place$(SLICE_SUFFIX).png openroad -threads $(SLICE_THREADS) -exit flow/mqa_slice/image.tcl
 
-# Abstract and timing views of the slice, routed unless SLICE_VIEW_STAGE names another stage, one session a view
+# Abstract, timing views and mode constraints of the slice, routed unless SLICE_VIEW_STAGE names another stage, one session a view
 # With several corners loaded in one session, a model takes the slow clock to output at every corner.
 SLICE_VIEWS := $(SLICE_BUILD)/views_$(SLICE_OUTLINE)
 slice_corner_libs = $(foreach vt,$(SLICE_VT_TAGS),\
@@ -105,9 +105,14 @@ slice_corner_libs = $(foreach vt,$(SLICE_VT_TAGS),\
   $(SLICE_LIB_DIR)/fakeram_256x128.lib $(SLICE_LIB_DIR)/fakeregfile_128x64.lib
 SLICE_VIEW_STAGE ?= 6_final
 slice_view = VIEW=$(1) VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=$(SLICE_VIEWS) VIEW_LIBS="$(call slice_corner_libs,$(2))" RESULTS_DIR=$(SLICE_RESULTS) \
-  SDC_FILE=$(abspath $(SLICE_FLOW_SDC)) PLATFORM_DIR=$(ASAP7_DIR) \
+  SDC_FILE=$(abspath $(or $(3),$(SLICE_FLOW_SDC))) PLATFORM_DIR=$(ASAP7_DIR) \
   $(LAYPNR) -threads $(SLICE_THREADS) -exit flow/mqa_slice/write_views.tcl > $(SLICE_VIEWS)/$(1).log 2>&1 \
   || { tail -20 $(SLICE_VIEWS)/$(1).log; exit 1; }
+
+# The routed slice also hands over its layout, netlist and parasitics
+SLICE_VIEW_LAYOUT = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),6_final.gds 6_final.v 6_final.spef)
+SLICE_VIEW_FILES  = mqa_slice.lef mqa_slice_slow.lib mqa_slice_typical.lib mqa_slice_fast.lib mqa_slice_func.sdc \
+  mqa_slice_shift.sdc $(SLICE_VIEW_LAYOUT)
 
 .PHONY: slice-views slice-views-late
 slice-views:
@@ -117,8 +122,14 @@ slice-views:
 	$(call slice_view,slow,SS)
 	$(call slice_view,typical,TT)
 	$(call slice_view,fast,FF)
+	$(call slice_view,func,SS,constraints/mqa_slice.sdc)
+	$(call slice_view,shift,SS,constraints/mqa_slice_shift.sdc)
 	grep -c "^ *PIN " $(SLICE_VIEWS)/mqa_slice.lef
 	grep -A4 "PIN VDD" $(SLICE_VIEWS)/mqa_slice.lef | grep -q "LAYER M6"
+	$(if $(SLICE_VIEW_LAYOUT),cp $(addprefix $(SLICE_RESULTS)/,$(SLICE_VIEW_LAYOUT)) $(SLICE_VIEWS)/)
+	python3 scripts/check_views.py --cell mqa_slice --dir $(SLICE_VIEWS) --files $(SLICE_VIEW_FILES) \
+	  $(if $(SLICE_VIEW_LAYOUT),--gds $(SLICE_VIEWS)/6_final.gds --memory fakeram_256x128 --memory fakeregfile_128x64 \
+	  --rules $(ASAP7_DIR)/rcx_patterns.rules)
 
 slice-views-late:
 	$(MAKE) -f tools/slice.mk slice-views SLICE_OUTLINE=late

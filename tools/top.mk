@@ -37,7 +37,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            PRE_GLOBAL_ROUTE_TCL=$(abspath tools/top_noise_cures.tcl)
 
 .PHONY: top-synth top-place top-report top-image top-image-routed top-check top-check-bad
-.PHONY: top-cts top-grt top-route top-finish top-layout flat-timing flat-timing-bad
+.PHONY: top-cts top-grt top-route top-finish top-layout flat-timing flat-timing-bad flat-budgets flat-budgets-bad
 
 # Slice views of the same outline, from a placed slice, when they are missing
 $(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB) &:
@@ -124,25 +124,35 @@ top-finish:
 
 top-layout: top-cts top-grt top-route top-finish
 
-# Abstract and timing views of the routed top, one session a view
+# Abstract, timing views and mode constraints of the routed top, one session a view
 # With several corners loaded in one session, a model takes the slow clock to output at every corner.
 TOP_VIEWS := $(TOP_BUILD)/views_$(TOP_OUTLINE)
 top_corner_libs = $(call FLAT_CORNER_LIBS,$(1)) $(TOP_SLICE_VIEWS)/mqa_slice_$(2).lib
-top_view = VIEW=$(1) VIEW_DIR=$(TOP_VIEWS) VIEW_LIBS="$(call top_corner_libs,$(2),$(3))" RESULTS_DIR=$(TOP_RESULTS) \
-  SDC_FILE=$(abspath $(TOP_SDC)) $(LAYPNR) -threads $(TOP_THREADS) -exit flow/cordoba_mqa/write_views.tcl \
-  > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
+top_view = VIEW=$(1) VIEW_DIR=$(or $(5),$(TOP_VIEWS)) VIEW_LIBS="$(call top_corner_libs,$(2),$(3))" RESULTS_DIR=$(TOP_RESULTS) \
+  SDC_FILE=$(abspath $(or $(4),$(TOP_SDC))) $(LAYPNR) -threads $(TOP_THREADS) -exit flow/cordoba_mqa/write_views.tcl \
+  > $(or $(5),$(TOP_VIEWS))/$(1).log 2>&1 || { tail -20 $(or $(5),$(TOP_VIEWS))/$(1).log; exit 1; }
+TOP_VIEW_FILES = cordoba_mqa.lef cordoba_mqa_slow.lib cordoba_mqa_typical.lib cordoba_mqa_fast.lib cordoba_mqa_func.sdc \
+  cordoba_mqa_shift.sdc 6_final.gds 6_final.v 6_final.spef
 
 .PHONY: top-views
 top-views:
 	@echo "top: views of the routed $(TOP_OUTLINE) outline in $(TOP_VIEWS)"
 	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
 	$(call top_view,lef,SS,slow)
+	python3 scripts/top_abstract.py $(TOP_VIEWS)/cordoba_mqa_shapes.lef $(TOP_VIEWS)/reserved_m7.txt \
+	  $(TOP_VIEWS)/supply_m9.txt $(TOP_VIEWS)/cordoba_mqa.lef
+	grep -c "^ *PIN " $(TOP_VIEWS)/cordoba_mqa.lef
+	python3 scripts/check_abstract_m7.py $(TOP_VIEWS)/cordoba_mqa.lef $(TOP_VIEWS)/reserved_m7.txt
 	$(call top_view,slow,SS,slow)
 	$(call top_view,typical,TT,typical)
 	$(call top_view,fast,FF,fast)
-	grep -c "^ *PIN " $(TOP_VIEWS)/cordoba_mqa.lef
-	python3 scripts/check_abstract_m7.py $(TOP_VIEWS)/cordoba_mqa.lef $(TOP_VIEWS)/reserved_m7.txt
+	$(call top_view,func,SS,slow,constraints/cordoba_mqa.sdc)
+	$(call top_view,shift,SS,slow,constraints/cordoba_mqa_shift.sdc)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/
+	python3 scripts/check_views.py --cell cordoba_mqa --dir $(TOP_VIEWS) --files $(TOP_VIEW_FILES) \
+	  --gds $(TOP_VIEWS)/6_final.gds --block mqa_slice 4 $(SLICE_RESULTS_DIR)/6_final.gds --memory fakeram7_256x256 \
+	  --memory fakeram_256x128 --memory fakeregfile_128x64 --rules $(ASAP7)/rcx_patterns.rules
+	$(MAKE) --no-print-directory -f tools/top.mk liberty-flat
 
 # The abstract check must fail on an abstract with an M7 wire in a reserved group
 .PHONY: top-views-bad
@@ -150,6 +160,59 @@ top-views-bad:
 	! python3 scripts/check_abstract_m7.py tests/cases/abstract_m7_closed.lef tests/cases/abstract_m7_groups.txt \
 	  > $(TOP_BUILD)/abstract_m7_closed.log
 	grep "^abstract M7 check: 1 M7 rectangles reach into reserved groups" $(TOP_BUILD)/abstract_m7_closed.log
+
+# Top's Liberty against flat timing of the same ports, at both corners
+# The figures are taken at zero port slew and the constraints' output load, and each view's delay arcs get the
+# constraints' derates, which the view leaves to its reader. Views and flat timing agreed within 6 ps on the layouts
+# of run 022, and the limit stays below the 25 ps of a clock port driver counted into every arc.
+LIBERTY_FLAT        = $(TOP_BUILD)/liberty_flat_$(TOP_OUTLINE)
+LIBERTY_FLAT_LIMIT ?= 10
+LIBERTY_FLAT_LOAD  ?= 4
+LIBERTY_FLAT_DERATE = 0.95 1.05
+liberty_flat_figures = TOP_RESULTS=$(TOP_RESULTS) SLICE_RESULTS=$(SLICE_RESULTS_DIR) CORNER=$(1) FIGURES=$(LIBERTY_FLAT)/$(1).tsv \
+  PORT_LOAD=$(LIBERTY_FLAT_LOAD) SDC_FILE=$(TOP_VIEWS)/cordoba_mqa_$(1).sdc LIBS="$(call FLAT_CORNER_LIBS,$(2))" \
+  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/liberty_flat.tcl > $(LIBERTY_FLAT)/$(1).log 2>&1 \
+  || { tail -5 $(LIBERTY_FLAT)/$(1).log; exit 1; }; tail -3 $(LIBERTY_FLAT)/$(1).log
+liberty_flat_compare = python3 scripts/liberty_flat.py --view $(2) --figures $(LIBERTY_FLAT)/$(1).tsv --corner $(1) \
+  --load $(LIBERTY_FLAT_LOAD) --derate $(LIBERTY_FLAT_DERATE) --limit $(LIBERTY_FLAT_LIMIT)
+
+.PHONY: liberty-flat liberty-flat-bad
+liberty-flat:
+	@echo "top: Liberty views of the $(TOP_OUTLINE) outline against flat timing"
+	rm -rf $(LIBERTY_FLAT) && mkdir -p $(LIBERTY_FLAT)
+	$(call liberty_flat_figures,slow,SS)
+	$(call liberty_flat_figures,fast,FF)
+	$(call liberty_flat_compare,slow,$(TOP_VIEWS)/cordoba_mqa_slow.lib) --table $(LIBERTY_FLAT)/slow_compared.tsv
+	$(call liberty_flat_compare,fast,$(TOP_VIEWS)/cordoba_mqa_fast.lib) --table $(LIBERTY_FLAT)/fast_compared.tsv
+
+# Both checks of the views must fail on the slow view relabelled as the fast one
+VIEWS_BAD = $(TOP_BUILD)/views_slow_as_fast
+liberty-flat-bad:
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD) $(LIBERTY_FLAT)
+	test -s $(LIBERTY_FLAT)/fast.tsv || { $(call liberty_flat_figures,fast,FF); }
+	cp $(TOP_VIEWS)/cordoba_mqa_slow.lib $(VIEWS_BAD)/
+	sed -f tests/cases/views_slow_as_fast.sed $(TOP_VIEWS)/cordoba_mqa_slow.lib > $(VIEWS_BAD)/cordoba_mqa_fast.lib
+	! cmp -s $(VIEWS_BAD)/cordoba_mqa_slow.lib $(VIEWS_BAD)/cordoba_mqa_fast.lib
+	! $(call liberty_flat_compare,fast,$(VIEWS_BAD)/cordoba_mqa_fast.lib) > $(VIEWS_BAD)/liberty_flat.log
+	grep "^liberty-flat fast: FAIL, .* over the limit" $(VIEWS_BAD)/liberty_flat.log
+	! python3 scripts/check_views.py --cell cordoba_mqa --dir $(VIEWS_BAD) > $(VIEWS_BAD)/check_views.log
+	grep "^views cordoba_mqa: FAIL, a fast clock-to-output is" $(VIEWS_BAD)/check_views.log
+
+# Outline rule of the pins, and the pin table of the integration notes
+# Refresh the table with: python3 scripts/pin_table.py BASE.lef LATE.lef --update doc/integration.rst
+.PHONY: pin-table pin-table-bad
+pin-table:
+	python3 scripts/pin_table.py $(TOP_BUILD)/views_base/cordoba_mqa.lef $(TOP_BUILD)/views_late/cordoba_mqa.lef \
+	  > $(TOP_BUILD)/pin_table.rst
+	grep "^pin table:" $(TOP_BUILD)/pin_table.rst
+
+# The rule must fail on a late abstract with one west pin moved
+pin-table-bad:
+	sed -f tests/cases/pin_table_moved_west.sed $(TOP_BUILD)/views_late/cordoba_mqa.lef > $(TOP_BUILD)/pin_table_moved_west.lef
+	! cmp -s $(TOP_BUILD)/views_late/cordoba_mqa.lef $(TOP_BUILD)/pin_table_moved_west.lef
+	! python3 scripts/pin_table.py $(TOP_BUILD)/views_base/cordoba_mqa.lef $(TOP_BUILD)/pin_table_moved_west.lef \
+	  > $(TOP_BUILD)/pin_table_moved_west.log
+	grep "^pin table: entry0_valid moves" $(TOP_BUILD)/pin_table_moved_west.log
 
 # Scan links and hold buffers of the routed top
 .PHONY: trace-scan-links
@@ -186,5 +249,23 @@ flat-timing-bad:
 	  SLOW_LIBS="$(call FLAT_CORNER_LIBS,SS)" FAST_LIBS="$(call FLAT_CORNER_LIBS,FF)" \
 	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(TOP_BUILD)/flat/tight.log 2>&1
 	grep "^flat: FAIL, func worst max slack -" $(TOP_BUILD)/flat/tight.log
+
+# Slice input budgets held by the routed top, each corner in a session of its own
+flat_budget = TOP_RESULTS=$(TOP_RESULTS) SLICE_RESULTS=$(SLICE_RESULTS_DIR) FLAT_CORNER=$(1) FLAT_LIBS="$(call FLAT_CORNER_LIBS,$(1))" \
+  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_budgets.tcl > $(TOP_BUILD)/flat/$(TOP_OUTLINE)_budgets_$(1).log 2>&1; \
+  grep "^flat budgets:" $(TOP_BUILD)/flat/$(TOP_OUTLINE)_budgets_$(1).log; \
+  grep -q "^flat budgets: done" $(TOP_BUILD)/flat/$(TOP_OUTLINE)_budgets_$(1).log
+
+flat-budgets:
+	@mkdir -p $(TOP_BUILD)/flat
+	@$(call flat_budget,FF)
+	@$(call flat_budget,SS)
+
+# The budget check must fail on a budget that the routed top does not give
+flat-budgets-bad:
+	@mkdir -p $(TOP_BUILD)/flat
+	! TOP_RESULTS=$(TOP_RESULTS) SLICE_RESULTS=$(SLICE_RESULTS_DIR) FLAT_CORNER=FF FLAT_LIBS="$(call FLAT_CORNER_LIBS,FF)" \
+	  FLAT_MIN_INPUT=150 $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_budgets.tcl > $(TOP_BUILD)/flat/budgets_bad.log 2>&1
+	grep "^flat budgets: FAIL, [0-9]* slice inputs arrive less than 150 ps" $(TOP_BUILD)/flat/budgets_bad.log
 
 .DEFAULT_GOAL := $(TOP_SAVED_GOAL)
