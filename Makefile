@@ -34,6 +34,7 @@ views:
 	$(MAKE) slice-views SLICE_OUTLINE=late
 	$(MAKE) top-views TOP_OUTLINE=base
 	$(MAKE) top-views TOP_OUTLINE=late
+	$(MAKE) pin-table
 
 # Sign-off groups that need only the sources
 lock-bench:
@@ -62,7 +63,7 @@ ir-total:
 	  --top-grid build/signoff/cordoba_mqa_late/ir
 
 # Own checks on their bad inputs
-checks-bad: project-checks-bad top-check-bad top-views-bad late-eq-bad bench-seeds-bad
+checks-bad: project-checks-bad top-check-bad top-views-bad liberty-flat-bad pin-table-bad flat-budgets-bad late-eq-bad bench-seeds-bad
 	! python3 scripts/ir_total.py --slice tests/cases/ir_total_over_slice.json --top tests/cases/ir_total_over_top.json
 	! python3 scripts/ir_total.py --slice tests/cases/ir_grid_over/slice.json --top tests/cases/ir_grid_over/report.json \
 	  --top-grid tests/cases/ir_grid_over > build/ir_grid_over.log

@@ -41,13 +41,16 @@ step top_place make top-place
 step top_check make top-check
 step top_layout make top-layout
 step flat_timing make flat-timing FLAT_MODES="func shift"
+step flat_budgets make flat-budgets
 step top_views make top-views
 step top_signoff signoff run signoff/cordoba_mqa.toml -j 4 --out build/signoff/cordoba_mqa_base
 step top_late_place make top-place TOP_OUTLINE=late
 step top_late_check make top-check TOP_OUTLINE=late
 step top_late_layout make top-layout TOP_OUTLINE=late
 step flat_timing_late make flat-timing FLAT_MODES="func shift" TOP_OUTLINE=late
+step flat_budgets_late make flat-budgets TOP_OUTLINE=late
 step top_late_views make top-views TOP_OUTLINE=late
+step pin_table make pin-table
 step top_late_signoff signoff run signoff/cordoba_mqa.toml -D outline=late -j 4 --out build/signoff/cordoba_mqa_late
 
 # Own checks on the routed layouts of both outlines

@@ -1,4 +1,4 @@
-# Top abstract and timing views
+# Top abstract, timing views and mode constraints
 
 set view $::env(VIEW)
 set out_dir $::env(VIEW_DIR)
@@ -12,7 +12,8 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Write the abstract from the shapes themselves, with the reserved M7 groups open
 # A blanket blockage of every used layer would close the M7 tracks that the chip routes over the block, and so
-# would the blockages that kept the block's own wires off them.
+# would the blockages that kept the block's own wires off them. scripts/top_abstract.py then blocks the other
+# layers whole and makes the M9 straps the supply pins.
 if {$view eq "lef"} {
   set block [ord::get_db_block]
   set m7 [[ord::get_db_tech] findLayer M7]
@@ -28,8 +29,34 @@ if {$view eq "lef"} {
   }
   close $groups
   puts "views: $reserved reserved M7 groups left open"
-  write_abstract_lef $out_dir/cordoba_mqa.lef
-  puts "views: wrote $out_dir/cordoba_mqa.lef"
+
+  # List the M9 supply straps, where the chip connects the grid
+  set straps [open $out_dir/supply_m9.txt w]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          puts $straps "$name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
+    }
+  }
+  close $straps
+
+  write_abstract_lef $out_dir/cordoba_mqa_shapes.lef
+  puts "views: wrote $out_dir/cordoba_mqa_shapes.lef"
+  exit
+}
+
+# Write one mode's constraints with the budgets' reference registers resolved
+# The source files find those registers through the sign-off helper, which the chip does not have.
+if {$view in {func shift}} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  write_sdc -digits 3 $out_dir/cordoba_mqa_$view.sdc
+  puts "views: wrote $out_dir/cordoba_mqa_$view.sdc"
   exit
 }
 

@@ -1,4 +1,4 @@
-# Slice abstract and timing views
+# Slice abstract, timing views and mode constraints
 
 set view $::env(VIEW)
 set out_dir $::env(VIEW_DIR)
@@ -15,6 +15,23 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/mqa_slice.lef
   puts "views: wrote $out_dir/mqa_slice.lef"
+  exit
+}
+
+# Write one mode's constraints with the budgets' reference registers resolved
+# The source files find those registers through the sign-off helper, which the top's integrator does not have.
+if {$view in {func shift}} {
+  set spef $::env(RESULTS_DIR)/$stage.spef
+  if {[file exists $spef]} {
+    read_spef $spef
+    set ::clock_tree_built 1
+  }
+  read_sdc $::env(SDC_FILE)
+  if {[file exists $spef]} {
+    set_propagated_clock [all_clocks]
+  }
+  write_sdc -digits 3 $out_dir/mqa_slice_$view.sdc
+  puts "views: wrote $out_dir/mqa_slice_$view.sdc"
   exit
 }
 
