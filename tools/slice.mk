@@ -158,6 +158,11 @@ slice-eq:
 	sed "s|LIBERTY_FILES|$(SLICE_EQ_LIBS)|" tools/eq_slice.yaml > $(SLICE_EQ)/job.yaml
 	cd $(SLICE_EQ) && eqcheck --config job.yaml
 
+# Hold cells of the routed slice by what they feed
+.PHONY: slice-hold-classes
+slice-hold-classes:
+	DB=$(SLICE_RESULTS)/6_final.odb $(LAYPNR) -exit scripts/hold_classes.tcl | grep "^hold"
+
 # Flow check for every landing
 .PHONY: slice-ci
 slice-ci:
