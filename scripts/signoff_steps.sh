@@ -3,9 +3,8 @@
 
 cd "$(dirname "$0")/.."
 mkdir -p build/release
-passed=0
-failed=0
-failures=()
+results=build/release/steps.txt
+rm -f "$results"
 
 # Run one step and keep its log
 step() {
@@ -15,50 +14,66 @@ step() {
   echo "=== $name: $*"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "$name PASS" >> "$results"
     echo "=== $name: PASS ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "$name FAIL" >> "$results"
     echo "=== $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log"
   fi
-  grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF " "$log" || true
+  grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF " "$log" | sed "s/^/$name: /" || true
 }
 
-# Slice from RTL to GDS and its views, in both outlines
-step slice_flow make slice-ci
-step slice_layout make slice-layout
-step slice_views make slice-views
-step slice_signoff signoff run signoff/mqa_slice.toml -j 8 --out build/signoff/mqa_slice_base
-step slice_late_flow make slice-place slice-place-check SLICE_OUTLINE=late
-step slice_late_layout make slice-layout SLICE_OUTLINE=late
-step slice_late_views make slice-views SLICE_OUTLINE=late
-step slice_late_signoff signoff run signoff/mqa_slice.toml -D outline=late -j 8 --out build/signoff/mqa_slice_late
+# Slice of one outline from its synthesized netlist to GDS, its views and its sign-off
+slice_outline() {
+  local outline=$1 suffix=${1/base/}
+  suffix=${suffix:+_$suffix}
+  if [ "$outline" = base ]; then
+    step slice_flow make slice-ci
+  else
+    step slice${suffix}_flow make slice-place slice-place-check SLICE_OUTLINE=late
+  fi
+  step slice${suffix}_layout make slice-layout SLICE_OUTLINE=$outline
+  step slice${suffix}_views make slice-views SLICE_OUTLINE=$outline
+  step slice${suffix}_signoff signoff run signoff/mqa_slice.toml -D outline=$outline -j 6 \
+    --out build/signoff/mqa_slice_$outline
+}
 
-# Top to GDS on the routed slice's views, then flat timing, in both outlines
-step top_place make top-place
-step top_check make top-check
-step top_layout make top-layout
-step flat_timing make flat-timing FLAT_MODES="func shift"
-step flat_budgets make flat-budgets
-step top_views make top-views
-step top_signoff signoff run signoff/cordoba_mqa.toml -j 4 --out build/signoff/cordoba_mqa_base
-step top_late_place make top-place TOP_OUTLINE=late
-step top_late_check make top-check TOP_OUTLINE=late
-step top_late_layout make top-layout TOP_OUTLINE=late
-step flat_timing_late make flat-timing FLAT_MODES="func shift" TOP_OUTLINE=late
-step flat_budgets_late make flat-budgets TOP_OUTLINE=late
-step top_late_views make top-views TOP_OUTLINE=late
-step pin_table make pin-table
-step top_late_signoff signoff run signoff/cordoba_mqa.toml -D outline=late -j 4 --out build/signoff/cordoba_mqa_late
+# Top of one outline to GDS on the routed slice's views, flat timing, views and sign-off
+top_outline() {
+  local outline=$1 suffix=${1/base/}
+  suffix=${suffix:+_$suffix}
+  step top${suffix}_place make top-place TOP_OUTLINE=$outline
+  step top${suffix}_check make top-check TOP_OUTLINE=$outline
+  step top${suffix}_layout make top-layout TOP_OUTLINE=$outline
+  step flat_timing$suffix make flat-timing FLAT_MODES="func shift" TOP_OUTLINE=$outline
+  step flat_budgets$suffix make flat-budgets TOP_OUTLINE=$outline
+  step top${suffix}_views make top-views TOP_OUTLINE=$outline
+  step top${suffix}_signoff signoff run signoff/cordoba_mqa.toml -D outline=$outline -j 6 \
+    --out build/signoff/cordoba_mqa_$outline
+}
+
+# Both outlines side by side, each level after the one below it
+# The slice's synthesis is shared, so it runs first.
+step slice_synth make slice-synth
+slice_outline base > build/release/outline_base.out 2>&1 &
+slice_outline late > build/release/outline_late.out 2>&1 &
+wait
+top_outline base >> build/release/outline_base.out 2>&1 &
+top_outline late >> build/release/outline_late.out 2>&1 &
+wait
+cat build/release/outline_base.out build/release/outline_late.out
 
 # Own checks on the routed layouts of both outlines
+step pin_table make pin-table
 step own_checks make project-checks
 step own_checks_late make project-checks CHECK_OUTLINE=late
 step late_eq make late-eq
 step ir_total make ir-total
 
-echo "failed steps: ${failures[*]:-none}"
+failures=$(awk '$2 == "FAIL" { print $1 }' "$results" | tr '\n' ' ')
+passed=$(grep -c " PASS$" "$results")
+failed=$(grep -c " FAIL$" "$results")
+echo "failed steps: ${failures:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
