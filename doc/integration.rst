@@ -10,49 +10,161 @@ the drop-copy recorder to the north may take a strip of the block's north
 edge in the next stepping. Both outlines have the same RTL, the same west and
 east pins and the same M7 reservation.
 
-Deliverables
-------------
+Every figure below comes from a make target or script that you can run
+again on a new layout. The command that gave a figure is named beside it,
+and `Refreshing the figures`_ lists them all. The figures quoted here were
+taken on the routed layouts of run 024 (commit ``1683e02``).
 
-Each level has its own set of views for each outline, built by make from a
-clean checkout once both levels are routed (``make signoff``, then ``make
-views``). The ports, registers and timing rules behind them are specified in
-:doc:`interface`. ``OUTLINE`` below is ``base`` or ``late``.
+Views
+-----
+
+Each level has its own set of views for each outline, built from the routed
+layouts once both levels are routed (``make signoff``, or ``make views`` on
+existing layouts). ``make views`` runs ``slice-views`` and ``top-views`` for
+both outlines and then the pin rule of `Pins`_. ``OUTLINE`` below is ``base``
+or ``late``. The views stay in the build folder and are never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``cordoba_mqa``
-     - ``mqa_slice``
-   * - GDS, merged with the slices and macros at the top
-     - ``build/flow_top/views_OUTLINE/6_final.gds``
-     - ``build/flow_slice/orfs/results/asap7/mqa_slice/OUTLINE/6_final.gds``
+     - ``cordoba_mqa``, in ``build/flow_top/views_OUTLINE``
+     - ``mqa_slice``, in ``build/flow_slice/views_OUTLINE``
+     - Make target
+   * - GDS
+     - ``6_final.gds``, with the four slices merged
+     - ``6_final.gds``
+     - ``top-views``, ``slice-views``
    * - LEF abstract
-     - ``build/flow_top/views_OUTLINE/cordoba_mqa.lef``
-     - ``build/flow_slice/views_OUTLINE/mqa_slice.lef``
+     - ``cordoba_mqa.lef``
+     - ``mqa_slice.lef``
+     - ``top-views``, ``slice-views``
    * - Liberty, SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-     - ``cordoba_mqa_slow.lib``, ``_typical.lib``, ``_fast.lib`` beside the
-       abstract
-     - ``mqa_slice_slow.lib``, ``_typical.lib``, ``_fast.lib`` beside the
-       abstract
-   * - Netlist and SPEF of the routed layout
-     - ``6_final.v``, ``6_final.spef`` beside the abstract
-     - ``6_final.v``, ``6_final.spef`` beside the GDS
-   * - SDC, each mode
-     - ``constraints/cordoba_mqa.sdc`` (functional) and
-       ``constraints/cordoba_mqa_shift.sdc`` (scan shift)
-     - ``constraints/mqa_slice.sdc`` and ``constraints/mqa_slice_shift.sdc``
+     - ``cordoba_mqa_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``mqa_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``top-views``, ``slice-views``
+   * - Gate netlist
+     - ``6_final.v``
+     - ``6_final.v``
+     - ``top-views``, ``slice-views``
+   * - SPEF, every corner
+     - ``6_final.spef``
+     - ``6_final.spef``
+     - ``top-views``, ``slice-views``
+   * - SDC of each mode
+     - ``cordoba_mqa_func.sdc``, ``cordoba_mqa_shift.sdc``
+     - ``mqa_slice_func.sdc``, ``mqa_slice_shift.sdc``
+     - ``top-views``, ``slice-views``
 
-Each timing view is written in a session of its own with only its corner
-loaded, from the routed layout with its extracted wires and built clock
-tree, and from constraints without the port driving cells, so that the fast
-view keeps the fast clock-to-output. The memories have typical views only,
-so every timing figure in the views is an estimate.
+The slice's views are what the top is built and signed off on. You need
+them only to time the block flat or to look inside it. Each folder also
+holds the files that the views are made from (the constraints
+``*_slow.sdc``, ``*_typical.sdc`` and ``*_fast.sdc`` of the Liberty sessions
+and the top's abstract before its obstructions are redrawn), and the logs.
+You do not need them.
 
-The top's abstract leaves the 46 reserved M7 groups open (145.7 um of the
-440 um width, over the full height), so that the chip can route its buses
-across the block. It is written from the block's own shapes, and the make
-target fails if any M7 shape of the abstract reaches into a group.
+How the views are made
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each Liberty view is written in a timer session of its own, with only its
+corner's libraries loaded, from the routed layout with its extracted wires
+and built clock trees. A session that holds several corners writes the slow
+clock-to-output into every view, which would hide hold misses at the chip.
+The constraints for the views are the layout constraints without their
+``set_driving_cell`` lines, so no driver is counted into the clock port. The
+view writer was also seen to give the same view with the drivers left in.
+The view's delay arcs carry no derate, so your timer applies its own, while
+its setup and hold constraints already hold the 5% derate of the block's
+constraints. The load axis of each output table counts the pin's own
+capacitance, as the ``capacitance`` attribute of the output pin gives it.
+
+The SDC files are written by the timer from ``constraints/cordoba_mqa.sdc``
+and ``constraints/cordoba_mqa_shift.sdc`` on the routed layout. The source
+files measure each port budget from the register nearest the mean clock
+arrival with a helper of the sign-off command. The written files name that
+register directly and need no helper.
+
+The kit's extraction rules hold one model, and the flow extracts with that
+model alone, so the one SPEF serves the slow, typical and fast corners. The
+sign-off command also uses a single set of rules on this kit. A pair of
+scaled copies would invent data that the kit does not give, so no such copy
+is delivered. ``top-views`` and ``slice-views`` fail if the rules ever hold
+more than one model.
+
+The memories (``fakeram_256x128``, ``fakeregfile_128x64`` in the slices and
+``fakeram7_256x256`` in the top) have no layout in the kit. The GDS holds
+each of them as an empty cell of the macro's name at its placement, and your
+stream-out must fill those cells from the memories' own layouts.
+
+Checks of the views
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checked against
+     - Result
+   * - Slice LEF and Liberty
+     - The top's sign-off runs (``macros``: pins of the LEF, Liberty and
+       model agree, supply pins reach the grid; ``levels``: the slice passed
+       its own run on the same GDS and RTL; ``corners``)
+     - pass in both outlines, on views equal byte for byte to those that
+       ``slice-views`` writes from the same layouts
+   * - Top GDS
+     - The top's sign-off runs (``drc`` and ``lvs``: every wire, via and
+       pin of the database is in the GDS), and ``scripts/check_views.py``
+     - pass; each of the 4 slice copies holds every shape and instance of
+       the slice's own GDS, and the memory cells are empty
+   * - Top LEF
+     - ``scripts/check_abstract_m7.py`` (no M7 shape in a reserved group)
+       and ``scripts/top_abstract.py`` (supply pins)
+     - pass; 46 groups, 142.784 um, open over the full height
+   * - Liberty of both levels
+     - ``scripts/check_views.py``: the fast view's clock-to-output against
+       the slow one's, per output
+     - top fast at most 0.59 (base) and 0.61 (late) of slow, slice 0.57
+       in both
+   * - Top Liberty
+     - ``make liberty-flat``: every setup, hold and clock-to-output arc of
+       the top's ports against flat timing of the same ports with every
+       slice copy's netlist and parasitics
+     - largest difference +4.97 ps slow and +1.49 ps fast (base), +3.14 ps
+       slow and +2.51 ps fast (late), within the limit of 10 ps
+
+``make liberty-flat`` reads each view at zero slew at the clock and data
+ports and at the constraints' 4 fF output load, gives its delay arcs the 5%
+derate, and compares 2,472 arcs at each corner (733 setup, 733 hold and
+1,006 clock-to-output arcs). The limit of 10 ps lies below the 25 ps that a
+clock port's driver counted into every arc would add. The largest
+differences are at the latest clock-to-output of ``entry3_ready`` (base,
+slow), which passes through a slice, and at the setup of ``scan_in[4]``
+into ``u_slice1`` (late). The per-arc tables are in
+``build/flow_top/liberty_flat_OUTLINE/*_compared.tsv``.
+
+.. list-table:: Clock-to-output of the views at zero clock slew and no outside load, over all outputs of ``clk`` (ps, ``check_views.py``)
+   :header-rows: 1
+
+   * - View
+     - Slow
+     - Typical
+     - Fast
+   * - top, base
+     - 518.4 to 728.2
+     - 381.4 to 525.7
+     - 303.9 to 419.0
+   * - top, late change
+     - 492.5 to 723.0
+     - 356.6 to 534.2
+     - 281.1 to 429.4
+   * - slice, base
+     - 337.8 to 522.7
+     - 242.1 to 361.3
+     - 189.1 to 271.1
+   * - slice, late change
+     - 323.7 to 462.7
+     - 228.3 to 333.2
+     - 175.9 to 262.4
 
 Outlines
 --------
@@ -66,81 +178,360 @@ All coordinates are in micrometres from the lower-left corner of the block.
      - Base
      - Late change
    * - Block
-     - 440 x 293.5
-     - 440 x 275.89
+     - 432.224 x 288.1
+     - 432.224 x 270.82
    * - Core
-     - (0.864, 1.080) to (439.074, 292.410)
-     - (0.864, 1.080) to (439.074, 274.590)
+     - (0.864, 1.080) to (431.298, 287.010)
+     - (0.864, 1.080) to (431.298, 269.730)
    * - Slice
-     - 191.7 x 116.91
-     - 191.7 x 108.27
+     - 187.812 x 114.21
+     - 187.812 x 107.46
    * - Band between the slice rows (y)
-     - 117.99 to 175.5
-     - 109.35 to 166.32
+     - 115.29 to 172.8
+     - 108.54 to 162.27
 
-The late-change outline gives the drop-copy recorder a strip of 17.61 um
+The late-change outline gives the drop-copy recorder a strip of 17.28 um
 (6% of the base height) along the whole north edge. The south edge, the west
 and east pins and the M7 reservation stay where they are. Choose the outline
 once the recorder's floorplan is approved. Its netlist is proved equivalent
-to the base.
+to the base (``make late-eq``).
 
 Pins
 ----
+
+The west and east pins are identical in both outlines, on the same layers and
+at the same coordinates, so the member port and matching engine wiring does
+not change with the outline. They stand in the band that is common to both
+outlines, y = 117.99 to 166.32 um, 1.08 um inside it at either end. The north
+pins keep their x positions and their order in the late-change outline and
+move down with the north edge by 17.61 um. There are no pins on the south
+edge.
+
+The table is generated from the two top abstracts, and the generator fails if
+a pin breaks the rule above. ``make pin-table`` runs that rule after
+``make views``. To refresh the table here, run::
+
+    python3 scripts/pin_table.py build/flow_top/views_base/cordoba_mqa.lef \
+      build/flow_top/views_late/cordoba_mqa.lef --update doc/integration.rst
+
+West and east pins are listed from north to south, north pins from west to
+east. ``x`` of a west pin is 0.042 and of an east pin 439.958.
+
+.. pin table begins
+
+Generated by ``scripts/pin_table.py`` from the top abstracts of both outlines (1323 signal pins, pin centres in um).
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
      - Pins
+     - Count
      - Layers
-     - Range
+     - Base
+     - Late change
    * - west
-     - entries and notices of the four ports
-     - 908
-     - M4 and M6
-     - y 119.07 to 165.24
+     - ``entry0_valid``
+     - 1
+     - M4
+     - y 161.148
+     - same
+   * - west
+     - ``entry0_data[0:159]``
+     - 160
+     - M4 M6
+     - y 161.104 to 153.276
+     - same
+   * - west
+     - ``entry0_ready``
+     - 1
+     - M6
+     - y 153.232
+     - same
+   * - west
+     - ``notice0_valid``
+     - 1
+     - M4
+     - y 153.180
+     - same
+   * - west
+     - ``notice0_data[0:63]``
+     - 64
+     - M4 M6
+     - y 153.104 to 150.012
+     - same
+   * - west
+     - ``entry1_valid``
+     - 1
+     - M6
+     - y 149.968
+     - same
+   * - west
+     - ``entry1_data[0:159]``
+     - 160
+     - M4 M6
+     - y 149.916 to 142.032
+     - same
+   * - west
+     - ``entry1_ready``
+     - 1
+     - M4
+     - y 141.996
+     - same
+   * - west
+     - ``notice1_valid``
+     - 1
+     - M6
+     - y 141.968
+     - same
+   * - west
+     - ``notice1_data[0:63]``
+     - 64
+     - M4 M6
+     - y 141.900 to 138.832
+     - same
+   * - west
+     - ``entry2_valid``
+     - 1
+     - M4
+     - y 138.732
+     - same
+   * - west
+     - ``entry2_data[0:159]``
+     - 160
+     - M4 M6
+     - y 138.704 to 130.860
+     - same
+   * - west
+     - ``entry2_ready``
+     - 1
+     - M6
+     - y 130.832
+     - same
+   * - west
+     - ``notice2_valid``
+     - 1
+     - M4
+     - y 130.764
+     - same
+   * - west
+     - ``notice2_data[0:63]``
+     - 64
+     - M4 M6
+     - y 130.704 to 127.596
+     - same
+   * - west
+     - ``entry3_valid``
+     - 1
+     - M6
+     - y 127.568
+     - same
+   * - west
+     - ``entry3_data[0:159]``
+     - 160
+     - M4 M6
+     - y 127.500 to 119.632
+     - same
+   * - west
+     - ``entry3_ready``
+     - 1
+     - M4
+     - y 119.580
+     - same
+   * - west
+     - ``notice3_valid``
+     - 1
+     - M6
+     - y 119.568
+     - same
+   * - west
+     - ``notice3_data[0:63]``
+     - 64
+     - M4 M6
+     - y 119.484 to 116.368
+     - same
    * - east
-     - egress, link status, credit return and replay request
-     - 276
-     - M4 and M6
-     - y 119.07 to 165.24
+     - ``egress_valid``
+     - 1
+     - M4
+     - y 161.100
+     - same
+   * - east
+     - ``egress_data[0:255]``
+     - 256
+     - M4 M6
+     - y 160.976 to 119.532
+     - same
+   * - east
+     - ``egress_link_up``
+     - 1
+     - M6
+     - y 119.376
+     - same
+   * - east
+     - ``credit_return``
+     - 1
+     - M4
+     - y 119.196
+     - same
+   * - east
+     - ``replay_request``
+     - 1
+     - M6
+     - y 119.056
+     - same
+   * - east
+     - ``replay_start[0:15]``
+     - 16
+     - M4 M6
+     - y 118.908 to 116.432
+     - same
    * - north
-     - AHB-Lite, scan, clocks and resets
-     - 139
+     - ``scan_en``
+     - 1
      - M5
-     - x 193.644 to 202.392
-   * - south
-     - none
-     - 0
-     -
-     -
+     - x 189.804, y 288.058
+     - y 270.778
+   * - north
+     - ``scan_mode``
+     - 1
+     - M5
+     - x 189.852, y 288.058
+     - y 270.778
+   * - north
+     - ``scan_in[0:19]``
+     - 20
+     - M5
+     - x 189.900 to 191.100, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_hsel``
+     - 1
+     - M5
+     - x 191.196, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_haddr[0:11]``
+     - 12
+     - M5
+     - x 191.244 to 191.916, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_htrans[0:1]``
+     - 2
+     - M5
+     - x 192.012 to 192.060, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_hwrite``
+     - 1
+     - M5
+     - x 192.108, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_hsize[0:2]``
+     - 3
+     - M5
+     - x 192.156 to 192.300, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_hburst[0:2]``
+     - 3
+     - M5
+     - x 192.348 to 192.492, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_hprot[0:3]``
+     - 4
+     - M5
+     - x 192.540 to 192.732, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_hwdata[0:31]``
+     - 32
+     - M5
+     - x 192.828 to 194.748, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_hready``
+     - 1
+     - M5
+     - x 194.844, y 288.058
+     - y 270.778
+   * - north
+     - ``hclk``
+     - 1
+     - M5
+     - x 194.892, y 288.058
+     - y 270.778
+   * - north
+     - ``hresetn``
+     - 1
+     - M5
+     - x 194.940, y 288.058
+     - y 270.778
+   * - north
+     - ``clk``
+     - 1
+     - M5
+     - x 194.988, y 288.058
+     - y 270.778
+   * - north
+     - ``rst_n``
+     - 1
+     - M5
+     - x 195.084, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_hreadyout``
+     - 1
+     - M5
+     - x 195.132, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_hresp``
+     - 1
+     - M5
+     - x 195.180, y 288.058
+     - y 270.778
+   * - north
+     - ``ahb_hrdata[0:31]``
+     - 32
+     - M5
+     - x 195.276 to 197.196, y 288.058
+     - y 270.778
+   * - north
+     - ``scan_out[0:19]``
+     - 20
+     - M5
+     - x 197.292 to 198.492, y 288.058
+     - y 270.778
 
-The west and east pins stand in the band that is common to both outlines,
-y = 117.99 to 166.32 um, 1.08 um inside it at either end. They keep their
-exact positions in the late-change outline, so the member port and matching
-engine wiring does not change with the outline. The north pins stand in the
-channel between the two north slices. In the late-change outline they keep
-their x positions and order and move down with the north edge by 17.61 um.
-The order of the pins on each edge is given in :doc:`top_floorplan`.
+.. pin table ends
 
 Routing over the block
 ----------------------
 
 The block routes signals on M2 to M7 and uses M8 and M9 for supply alone.
 Over a slice it has only vertical M7. The chip's own buses get a third of the
-M7 tracks over the block. M7 tracks lie at x = 0.016 + 0.064t um, 6,875 of
+M7 tracks over the block. M7 tracks lie at x = 0.016 + 0.064t um, 6,754 of
 them across the block. In every period of 150 tracks (9.6 um) the first 50 are
-reserved, from x = 9.6k to 9.6k + 3.168 um, which gives 46 groups and 2,300
-tracks (33.5%). The groups are kept free of signals and supply over the full
-height of the block, in both outlines, and the top's LEF will leave them open.
-Route your buses over the block on these groups only.
+reserved, from x = 9.6k to 9.6k + 3.168 um, which gives 45 groups and 4 tracks
+of a 46th at the east edge, 2,254 tracks (33.4%). The groups are kept free of signals and supply over the full
+height of the block in both outlines. Route your buses over the block on
+these groups only.
+
+The top's abstract blocks M1 to M6, M8 and M9 over the whole block and M7
+everywhere but in the 46 groups. ``scripts/top_abstract.py`` writes it from
+the block's own abstract, the reserved groups that the floorplan blocks and
+the M9 straps of the grid, and ``scripts/check_abstract_m7.py`` fails the
+target if any M7 shape of the abstract reaches into a group.
 
 Power
 -----
 
-The block's grid ends in M8 and M9 straps over the whole block, 1.6 um wide
-at a pitch of 10 um.
+The block's grid ends in M8 and M9 straps over the whole block, 1.6 um wide.
+Each supply has a strap every 10 um on each layer.
 
 .. list-table::
    :header-rows: 1
@@ -158,29 +549,73 @@ at a pitch of 10 um.
      - x = 10k
      - x = 5 + 10k
 
-The drop analysis assumes VDD bumps at (10 + 50i, 15 + 50j) and VSS bumps at
-(35 + 50i, 40 + 50j) with 16 um pads, each on an M9 strap of its own supply.
-Only pads that lie wholly on the block count, which leaves 54 VDD and 40 VSS
-bumps in both outlines. If the chip's bump grid differs, the drop analysis
-must be run again on it.
+The supply pins of the top's abstract are the M9 straps themselves, 43 for
+VDD and 43 for VSS, each over the full height of the block
+(``top_abstract.py``). You connect the supply from above onto these straps.
+M8 lies under the abstract's obstruction.
+
+The drop analysis feeds each supply from bumps of 16 um on a 50 um grid,
+VDD at (10 + 50i, 15 + 50j) and VSS at (35 + 50i, 40 + 50j), each on an M9
+strap of its own supply. A bump is four feed points on its strap, 2 um and
+6 um above and below its centre. The sets are in
+``flow/cordoba_mqa/power_sources_base.toml`` and ``_late.toml``, which
+``flow/cordoba_mqa/bump_sources.py`` writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - VDD bumps
+     - VSS bumps
+     - Feed points
+   * - base
+     - 54
+     - 40
+     - 376
+   * - late change
+     - 45
+     - 40
+     - 340
+
+If your bump grid differs, the drop analysis must be run again on it.
 
 The static IR drop limit of 3% per rail is split between the levels,
 because their drops add. The top's grid may drop 2.0% and a slice's own grid
-1.0%. The power comes from the sustained workload run on the routed
-netlists. The analysis adds the specification's figures for the macros
-(3 mW for each 256x128, 1.5 mW for each 128x64 and 6 mW for each 256x256,
-84 mW in all) to the power of the macros' own models, so each macro is
-charged from both sources and the figures are pessimistic. A slice draws 50.9 mW
-(51.2 mW late), of which 28.6 mW is its macros' models, 18.0 mW the added
-figures and 4.4 mW its logic. The block draws 226.9 mW (228.2 mW late).
+1.0%. The sign-off command's own drop item for the top is open
+(``signoff/pending``, a ``tool:`` row): it feeds each slice's whole current
+into the midpoint of each of the slice's supply pins and reads 2.9% to 3.9%
+at that single node, while the slice draws its current along the whole
+length of each pin. ``make ir-total`` stands in for it. It takes the top's
+drop from the top's own nodes of the same analysis, holds it to 2.0%, and
+adds the slice's drop from the slice's own run.
 
-On these bumps the top's own grid drops at most 0.94% on VDD and 1.49% on
-VSS (1.12% and 1.51% late), and a slice's grid 0.23%. The sign-off
-command's own drop analysis feeds each slice's whole current into the
-midpoint of each of the slice's supply pins, so that it runs along several
-microns of the slice's M6 pin to the nearest M7 straps, and reads 3.2% to
-3.5% there. The slice draws its current along the whole length of each pin. The project's check (``make ir-total``) takes the top's drop from
-the top's own nodes of the same analysis and adds the slice's.
+.. list-table:: Static drop (%, ``make ir-total``)
+   :header-rows: 1
+
+   * - Rail
+     - Slice
+     - Top's own grid
+     - Sum
+   * - VDD, base
+     - 0.231
+     - 1.264
+     - 1.495
+   * - VSS, base
+     - 0.233
+     - 1.277
+     - 1.509
+   * - VDD, late change
+     - 0.231
+     - 1.501
+     - 1.732
+   * - VSS, late change
+     - 0.233
+     - 1.318
+     - 1.550
+
+The power comes from the sustained workload run on the routed netlists, with
+the specification's figures for the macros added to the macros' own models,
+so each macro is charged from both sources and the figures are pessimistic.
 
 Clocks and resets
 -----------------
@@ -209,10 +644,75 @@ Clocks and resets
      -
      - fabric reset, asynchronous at the pin
 
+The insertion delay below is what the Liberty views give from each clock port
+at zero slew and without derate (``scripts/view_figures.py``). The spread
+is that of the late clock arrival over the top's own flops with the
+constraints' port driver and derates (``make check-clock``). Your chip's
+clock tree balances against the views' figures.
+
+.. list-table:: Clock insertion (ps)
+   :header-rows: 1
+
+   * - Outline
+     - Corner
+     - ``clk``, earliest to latest
+     - ``clk``, spread at the top's flops
+     - ``hclk``, earliest to latest
+     - ``hclk``, spread at the top's flops
+   * - base
+     - slow
+     - 295.6 to 423.5
+     - 55.1
+     - 120.7 to 145.7
+     - 8.3
+   * - base
+     - typical
+     - 229.4 to 328.2
+     -
+     - 92.9 to 108.1
+     -
+   * - base
+     - fast
+     - 191.9 to 275.0
+     - 41.7
+     - 76.8 to 88.8
+     - 5.5
+   * - late change
+     - slow
+     - 276.5 to 389.8
+     - 54.1
+     - 124.3 to 151.4
+     - 4.5
+   * - late change
+     - typical
+     - 214.3 to 301.0
+     -
+     - 94.7 to 112.4
+     -
+   * - late change
+     - fast
+     - 178.2 to 250.9
+     - 40.9
+     - 77.6 to 91.1
+     - 5.4
+
 Both resets are asynchronous at the pins and are synchronized inside, so you
-need no timing relation between a reset and its clock. They may be asserted
-together or alone, in any order. A core reset also takes the egress link
-down (see `Matching-engine link`_).
+need no timing relation between a reset and its clock. Each clock must run
+while its reset is low, for at least the minimum number of its own cycles,
+because the synchronizers drive synchronous resets. Bring the block up as
+follows:
+
+#. Start ``clk`` and ``hclk`` with ``rst_n`` and ``hresetn`` low.
+#. Hold ``rst_n`` low for 16 ``clk`` cycles and ``hresetn`` for 8 ``hclk``
+   cycles. The resets may be released in either order.
+#. Wait for ``entry{k}_ready`` to rise, at most 8 cycles after ``rst_n``
+   rises, before you rely on a core-register access over AHB-Lite. Until
+   then such an access may end with ERROR.
+#. Grant the egress buffer only after ``egress_link_up`` is high (see
+   `Matching-engine link`_).
+
+The resets may also be asserted later, together or alone. A core reset also
+takes the egress link down, and a fabric reset leaves the core running.
 
 Scan
 ----
@@ -220,7 +720,9 @@ Scan
 The block has 20 scan chains, ``scan_in[19:0]`` to ``scan_out[19:0]``.
 Chains 0 to 15 run through the slices (slice k on chains 4k to 4k + 3),
 chains 16 to 18 through the top's ``clk`` flops, and chain 19 through its
-``hclk`` flops. A chain never mixes the two clocks.
+``hclk`` flops. A chain never mixes the two clocks. The lengths and output
+polarity come from the shift simulation through every chain
+(``make scan-flush-top``), and are the same in both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -228,20 +730,47 @@ chains 16 to 18 through the top's ``clk`` flops, and chain 19 through its
    * - Chains
      - Clock
      - Flops each
-   * - 0 to 15
+     - Output
+   * - 0, 4, 8, 12
      - ``clk``
-     - 1,512 or 1,513
-   * - 16 to 18
+     - 1,512
+     - true
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - ``clk``
-     - 2,391 or 2,392
+     - 1,513
+     - complement
+   * - 16
+     - ``clk``
+     - 2,391
+     - complement
+   * - 17, 18
+     - ``clk``
+     - 2,392
+     - true
    * - 19
      - ``hclk``
      - 101
+     - complement
 
-In shift, ``scan_en`` and ``scan_mode`` are high and both clocks run at 10 ns
-from the tester, so the longest chain loads in about 24 us. ``scan_mode``
-holds the reset synchronizers inactive and opens every clock gate. In
-functional operation both must be low.
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``scan_mode``
+     - ``scan_en``
+   * - functional
+     - low
+     - low
+   * - shift
+     - high
+     - high
+   * - capture
+     - high
+     - low
+
+Shift runs at 100 MHz: both clocks come from the tester at 10 ns, so the
+longest chain (2,392 flops) loads in about 24 us. ``scan_mode`` holds the
+reset synchronizers inactive and opens every clock gate.
 
 Matching-engine link
 --------------------
@@ -287,7 +816,7 @@ every output carries 4 fF.
      - sign-off and chip timing of the top in scan shift
    * - ``constraints/cordoba_mqa_flow.sdc``
      - ``func``, ``scan_en`` free
-     - synthesis and layout of the top
+     - synthesis and layout of the top, and the Liberty views
    * - ``constraints/mqa_slice.sdc``
      - ``func``
      - sign-off of the slice
@@ -296,7 +825,7 @@ every output carries 4 fF.
      - sign-off of the slice in scan shift
    * - ``constraints/mqa_slice_flow.sdc``
      - ``func``, ``scan_en`` and ``scan_mode`` free
-     - synthesis and layout of the slice
+     - synthesis and layout of the slice, and its Liberty views
 
 .. list-table:: Top budgets in ``func`` (ps)
    :header-rows: 1
@@ -330,3 +859,63 @@ In ``shift`` every data port has 2,500 ps of input or output delay. The paths
 from both reset pins and between the two clocks are bounded by the period of
 their destination clock and have no hold check. The reasons are given in
 :doc:`top_floorplan`.
+
+Estimates and what was not checked
+----------------------------------
+
+The memories have typical views only. Every timing figure of the block and
+of its views therefore rests on those views with a 10% derate on the
+memories, and is an estimate.
+
+These were not checked:
+
+* Crosstalk is analysed by no check of the project or of the sign-off
+  command. The router's crosstalk buffering is off at the top, so the nets
+  into and over the slices are held only to the slew limit (0.32 ns at the
+  slow corner).
+* The sign-off command's drop item for the top is open, and
+  ``make ir-total`` stands in for it.
+* DRC ran on a sample of the block's windows (264 of 1,320 in the base
+  outline and 247 of 1,232 in the late one), and 14 rules that stock blocks
+  also break were not judged. The memories entered DRC and LVS as black
+  boxes with their LEF pins.
+* The kit has no antenna rules and no current limits, so neither antennas
+  nor electromigration were checked.
+* Scan capture, with ``scan_mode`` high and ``scan_en`` low, is not timed as
+  a mode of its own. Only ``func`` and ``shift`` are.
+* The top's own views (LEF, Liberty, SDC) are checked by the project's
+  scripts above only. The sign-off command checks the slice's views where
+  the top uses them, and no view of the top.
+* The SPEF is the extraction of the kit's single RC model at every corner.
+
+Refreshing the figures
+----------------------
+
+Run these from the project's root after a new layout. The first also builds
+the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Command
+   * - Views, view checks, Liberty against flat, pin rule
+     - ``make views``
+   * - Pin table of this document
+     - ``python3 scripts/pin_table.py build/flow_top/views_base/cordoba_mqa.lef build/flow_top/views_late/cordoba_mqa.lef --update doc/integration.rst``
+   * - Clock insertion from the views
+     - ``python3 scripts/view_figures.py base=build/flow_top/views_base late=build/flow_top/views_late``
+   * - Spread at the top's flops
+     - ``make check-clock`` and ``make check-clock CHECK_OUTLINE=late``
+   * - Chain lengths and polarity
+     - ``make scan-flush-top`` and ``make scan-flush-top CHECK_OUTLINE=late``
+   * - Static drop
+     - ``make ir-total``, after the whole sign-off runs
+   * - Bumps and feed points
+     - the ``sources`` lists of ``flow/cordoba_mqa/power_sources_*.toml``, four feed points a bump
+   * - Block, core and slice outlines
+     - ``DIE_AREA`` and ``CORE_AREA`` of ``flow/cordoba_mqa/config*.mk`` and ``flow/mqa_slice/config*.mk``
+   * - Reserved M7 groups, supply pins
+     - ``make top-views`` (``check_abstract_m7.py`` and ``top_abstract.py``), and ``make top-check`` for the track share
+   * - Sign-off view checks, DRC windows
+     - ``report.json`` of each whole sign-off run in ``build/signoff/``

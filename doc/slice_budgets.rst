@@ -124,15 +124,91 @@ left free at 550 ps. You get one layout that meets both modes this way,
 because repair then sees the shift paths for hold, and the ``scan_en`` tree
 is built for the core clock.
 
+Hold repair
+-----------
+
+The slice's hold paths fall into four classes, and each is treated at its
+cause before any delay is added.
+
+* Scan links. A chain that steps between flops behind different clock
+  gates sees the skew between the gated branches. The chains are stitched
+  gate group by gate group, as the top's are, so a chain crosses from one
+  group to the next only once.
+* Memory inputs. A memory takes 50 ps of hold at every corner, while the
+  registers that write it are clocked with it. The tree hook hangs each
+  memory's clock buffer one level up the register tree at a time, until
+  the memory's inputs hold the repair margin, as long as their setup slack
+  and the hold slack of the memory's read paths keep their margins. A
+  level higher than needed hangs the memory on a net that clocks hundreds
+  of registers, and their skew then cost more hold cells than the memory
+  saved (1,214 against 833 in a trial).
+* Port inputs. The minimum budget of 15 ps above takes the top's own delay
+  into account. The entry skid flops, clocked 20 to 40 ps after the mean
+  behind their clock gate, still need some delay.
+* Register to register. What remains is skew between leaves.
+
+Where delay is still needed, hold repair after the tree may use the HB
+delay cells, which the platform otherwise bars. The repair after global
+route has them barred again, since it also repairs setup.
+
+Repair keeps 4 ps of hold in hand. In the top's flat timing of run 022, hold
+at the slice's internal endpoints read at most 1.4 ps worse than in the
+slice's own run (fast corner, 27,984 endpoints with less than 40 ps), and
+the slice lost 2 ps from the repair at global route to sign-off (run 006).
+The rest of the former 10 ps was given back.
+
+.. list-table:: Hold cells of the routed slice, by what they feed
+   :header-rows: 1
+
+   * - Class
+     - Run 016, base
+     - Run 024, base
+     - Run 016, late
+     - Run 024, late
+   * - scan links
+     - 1,915
+     - 74
+     - 1,475
+     - 80
+   * - memory inputs
+     - 224
+     - 237
+     - 264
+     - 155
+   * - port inputs
+     - 521
+     - 353
+     - 538
+     - 280
+   * - port outputs
+     - 0
+     - 0
+     - 0
+     - 6
+   * - register to register
+     - 923
+     - 169
+     - 627
+     - 200
+   * - all, of which HB delay cells
+     - 3,583, 0
+     - 833, 466
+     - 2,904, 0
+     - 721, 392
+
+``make slice-hold-classes`` gives these counts from the routed slice
+(``scripts/hold_classes.tcl``). It follows each hold cell forward over
+buffers and delay cells to the pins it feeds, and back to where its data
+comes from.
+
 Outline
 -------
 
 The slice holds four banks (5,618 um2) and four queue macros (1,124 um2).
-With ``BUCKETS`` at 12, synthesis gives 19,789 cells, of which 6,051 are
-registers, and the placed slice has cells, taps and macros of 10,629 um2. A
-trial clock tree and hold repair at both corners added 572 um2, which is
-15% of the cell area and 5.4% of the whole. A final layout at 52% therefore
-needs a core of about 21,500 um2.
+With ``BUCKETS`` at 12, synthesis gives 19,575 cells, of which 6,051 are
+registers. The placed slice has cells, taps and macros of 10,627 um2, and
+the clock tree and hold repair add 164 um2. The outline is derived in
+:doc:`plan` from the routed figure and the top's aspect ratio.
 
 .. list-table::
    :header-rows: 1
@@ -141,25 +217,23 @@ needs a core of about 21,500 um2.
      - Base
      - Late change
    * - Die
-     - 191.700 x 116.910 um (3,550 sites, 433 rows)
-     - 191.700 x 108.270 um (401 rows)
+     - 187.812 x 114.210 um (3,478 sites, 423 rows), 21,450 um2
+     - 187.812 x 107.460 um (398 rows), 20,182 um2
    * - Core
-     - 189.540 x 114.750 um (21,750 um2)
-     - 189.540 x 106.110 um (20,112 um2)
+     - 185.652 x 112.050 um (20,802 um2)
+     - 185.652 x 105.300 um (19,549 um2)
    * - Utilization after placement
-     - 48.9%
-     - 52.9%
-   * - Utilization after the trial tree
-     - 51.5%
-     - 55.6%
+     - 51.1%
+     - 54.4%
+   * - Utilization, routed
+     - 51.9%
+     - 55.0%
 
 The core is inset by 1.080 um on every side. The banks stand against the
-north edge of the core, on the 2.16 um grid, and leave a strip of 29.16 um
+north edge of the core, on the 2.16 um grid, and leave a strip of 27 um
 (20.52 um in the late change) along the port edge for the entry, throttle
-and dispatch logic. The
-late-change slice keeps the width, so that its pins keep their places, and
-loses 32 rows. Its utilization stays within 56% by 0.4 points, so it must not
-lose another row.
+and dispatch logic. The late-change slice keeps the width, so that its pins
+keep their places, and loses 25 rows.
 
 Views for the top
 -----------------

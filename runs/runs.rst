@@ -366,3 +366,25 @@ that decided something is named in the first column.
      - 0
      - as runs 016 and 022
      - every figure reproduced, record check passes
+   * - `024 <024_slice_hold_and_outlines.rst>`_
+     - 2026-12-26
+     - slice, base and late change, hold at its causes, resized
+     - whole sign-off runs
+     - +114.6 and +92.2
+     - 0
+     - +10.6 and +5.1 (FF)
+     - 0
+     - 0
+     - 51.9% and 55.0%; 23,234 and 23,001 cells, 833 and 721 hold cells
+     - SIGNOFF PASS; die-area goal met; 2,750 and 2,183 fewer hold cells than run 016
+   * - `024 <024_slice_hold_and_outlines.rst>`_
+     - 2026-12-26
+     - top, base and late change, new outlines around the resized slices
+     - whole sign-off runs
+     - +101.4 and +119.5 (flat +86.3 and +87.2)
+     - 0
+     - +11.6 and +14.3 (FF; flat +9.5 and +13.3)
+     - 0
+     - 0
+     - 77.8% and 78.5%; 24,084 and 25,312 cells
+     - SIGNOFF OPEN on ir alone; die-area goal met (124,524 and 117,055 um2)
