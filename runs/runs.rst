@@ -388,3 +388,14 @@ that decided something is named in the first column.
      - 0
      - 77.8% and 78.5%; 24,084 and 25,312 cells
      - SIGNOFF OPEN on ir alone; die-area goal met (124,524 and 117,055 um2)
+   * - `025 <025_release_1_0.rst>`_
+     - 2026-12-26
+     - both levels and outlines, clean checkout of ``9def5e7``, then ``--release``
+     - ``make signoff`` and release runs
+     - as run 024
+     - 0
+     - as run 024
+     - 0
+     - 0
+     - as run 024
+     - release 1.0; every figure and routed DEF of run 024 reproduced
