@@ -3,7 +3,7 @@
 
 Commit ``9def5e7``, the layouts of run 024 with their recorded figures, was
 cloned into an empty folder outside the project (``/var/cache/cordoba/release``,
-no build folder, no ``../shared``) and rebuilt with ``make signoff``. The run
+no build folder and no locked limits beside it) and rebuilt with ``make signoff``. The run
 now takes the two outlines side by side, after the shared slice synthesis,
 and writes the hand-off views of both levels in both outlines on the way.
 It ended with every step passing in 3,320 s (55 minutes)::
