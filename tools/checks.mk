@@ -14,8 +14,9 @@ export RESET_SIMULATE_RANDOM = poppy sim --threads $(CHECK_THREADS) --seed 1 --t
 
 # Routed layouts and netlists under test, of one outline
 CHECK_OUTLINE       ?= base
-CHECK_SLICE_RESULTS ?= build/flow_slice/orfs/results/asap7/mqa_slice/$(CHECK_OUTLINE)
-CHECK_TOP_RESULTS   ?= build/flow_top/results/asap7/cordoba_mqa/$(CHECK_OUTLINE)
+CHECK_GRADE         := $(if $(filter 1ghz,$(CHECK_OUTLINE)),_1ghz)
+CHECK_SLICE_RESULTS ?= build/flow_slice/orfs/results/asap7/mqa_slice/$(CHECK_OUTLINE)$(if $(CHECK_GRADE),_eco)
+CHECK_TOP_RESULTS   ?= build/flow_top/results/asap7/cordoba_mqa/$(CHECK_OUTLINE)$(if $(CHECK_GRADE),_eco)
 SCAN_SLICE_NETLIST  ?= $(CHECK_SLICE_RESULTS)/6_final.v
 SCAN_TOP_NETLIST    ?= $(CHECK_TOP_RESULTS)/6_final.v
 CHECK_SLICE_DB      ?= $(CHECK_SLICE_RESULTS)/6_final.odb
@@ -69,10 +70,10 @@ check_clock_run = $(call check_layout,$(1),$(2)) SDC_FILE=$(3) CORNER=$(4) SPEF_
   -exit scripts/check_clock.tcl || { echo "CLOCK CHECK FAIL (exit $$?)"; exit 1; }
 
 check-clock:
-	@$(call check_clock_run,$(CHECK_SLICE_DB),$(CHECK_SLICE_LEFS),constraints/mqa_slice.sdc,slow,$(CHECK_SLICE_SPEF),SS,$(CHECK_SLICE_MACRO_LIBS))
-	@$(call check_clock_run,$(CHECK_SLICE_DB),$(CHECK_SLICE_LEFS),constraints/mqa_slice.sdc,fast,$(CHECK_SLICE_SPEF),FF,$(CHECK_SLICE_MACRO_LIBS))
-	@$(call check_clock_run,$(CHECK_TOP_DB),$(CHECK_TOP_LEFS),constraints/cordoba_mqa.sdc,slow,$(CHECK_TOP_SPEF),SS,$(CHECK_TOP_MACRO_LIBS))
-	@$(call check_clock_run,$(CHECK_TOP_DB),$(CHECK_TOP_LEFS),constraints/cordoba_mqa.sdc,fast,$(CHECK_TOP_SPEF),FF,$(CHECK_TOP_MACRO_LIBS))
+	@$(call check_clock_run,$(CHECK_SLICE_DB),$(CHECK_SLICE_LEFS),constraints/mqa_slice$(CHECK_GRADE).sdc,slow,$(CHECK_SLICE_SPEF),SS,$(CHECK_SLICE_MACRO_LIBS))
+	@$(call check_clock_run,$(CHECK_SLICE_DB),$(CHECK_SLICE_LEFS),constraints/mqa_slice$(CHECK_GRADE).sdc,fast,$(CHECK_SLICE_SPEF),FF,$(CHECK_SLICE_MACRO_LIBS))
+	@$(call check_clock_run,$(CHECK_TOP_DB),$(CHECK_TOP_LEFS),constraints/cordoba_mqa$(CHECK_GRADE).sdc,slow,$(CHECK_TOP_SPEF),SS,$(CHECK_TOP_MACRO_LIBS))
+	@$(call check_clock_run,$(CHECK_TOP_DB),$(CHECK_TOP_LEFS),constraints/cordoba_mqa$(CHECK_GRADE).sdc,fast,$(CHECK_TOP_SPEF),FF,$(CHECK_TOP_MACRO_LIBS))
 
 # Late-change netlists against the base ones, routed, at each level
 # eqcheck refuses inputs reached through a link and inputs in its own folder, so it runs in the real build folder with its inputs one level down.

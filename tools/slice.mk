@@ -3,9 +3,14 @@
 SLICE_BUILD    ?= build/flow_slice
 SLICE_THREADS  ?= 4
 SLICE_OUTLINE  ?= base
-SLICE_CONFIG   := flow/mqa_slice/$(if $(filter late,$(SLICE_OUTLINE)),config_late.mk,config.mk)
-SLICE_SUFFIX   := $(if $(filter late,$(SLICE_OUTLINE)),_late)
-SLICE_FLOW_SDC := constraints/mqa_slice_flow.sdc
+SLICE_CONFIG   := flow/mqa_slice/$(if $(filter late 1ghz,$(SLICE_OUTLINE)),config_$(SLICE_OUTLINE).mk,config.mk)
+SLICE_SUFFIX   := $(if $(filter late 1ghz,$(SLICE_OUTLINE)),_$(SLICE_OUTLINE))
+
+# The 1 GHz grade has constraints, a netlist and SLVT cells of its own
+SLICE_GRADE    := $(if $(filter 1ghz,$(SLICE_OUTLINE)),_1ghz)
+SLICE_FLOW_SDC := constraints/mqa_slice$(SLICE_GRADE)_flow.sdc
+SLICE_FUNC_SDC := constraints/mqa_slice$(SLICE_GRADE).sdc
+SLICE_SHIFT_SDC := constraints/mqa_slice$(SLICE_GRADE)_shift.sdc
 ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
 LAYPNR         ?= /usr/local/bin/laypnr
 
@@ -16,7 +21,7 @@ SLICE_SAVED_GOAL := $(.DEFAULT_GOAL)
 SLICE_RTL = $(filter-out rtl/macros/%,$(shell jq -r '.files[]' designs/mqa_slice.json))
 
 # Slow corner libraries, LVT first, memories last
-SLICE_VT_TAGS  = LVT RVT
+SLICE_VT_TAGS  = LVT RVT $(if $(SLICE_GRADE),SLVT)
 SLICE_LIB_DIR  = $(ASAP7_DIR)/lib/NLDM
 SLICE_SLOW_LIBS = $(foreach vt,$(SLICE_VT_TAGS),\
   $(SLICE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -26,18 +31,19 @@ SLICE_SLOW_LIBS = $(foreach vt,$(SLICE_VT_TAGS),\
   $(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(SLICE_LIB_DIR)/fakeram_256x128.lib $(SLICE_LIB_DIR)/fakeregfile_128x64.lib
 SLICE_LEFS = $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(if $(SLICE_GRADE),$(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 
 # Synthesis
-SLICE_SYNTH := $(SLICE_BUILD)/synth
+SLICE_SYNTH := $(SLICE_BUILD)/synth$(SLICE_GRADE)
 SLICE_NETLIST := $(SLICE_SYNTH)/mqa_slice.v
 
 include tools/digest.mk
 
-$(SLICE_BUILD)/synth.inputs: $(SLICE_RTL) $(SLICE_FLOW_SDC) tools/synth_slice.tcl $(SLICE_SLOW_LIBS) $(SLICE_LEFS) input-digest-always
+$(SLICE_SYNTH).inputs: $(SLICE_RTL) $(SLICE_FLOW_SDC) tools/synth_slice.tcl $(SLICE_SLOW_LIBS) $(SLICE_LEFS) input-digest-always
 	$(call input_digest,$(SLICE_SLOW_LIBS))
 
-$(SLICE_NETLIST): $(SLICE_BUILD)/synth.inputs
+$(SLICE_NETLIST): $(SLICE_SYNTH).inputs
 	rm -rf $(SLICE_SYNTH) && mkdir -p $(SLICE_SYNTH)
 	SYNTH_DIR=$(SLICE_SYNTH) SYNTH_THREADS=$(SLICE_THREADS) SLICE_RTL="$(SLICE_RTL)" SLICE_SDC=$(SLICE_FLOW_SDC) \
 	SYNTH_LIBS="$(SLICE_SLOW_LIBS)" SYNTH_LEFS="$(SLICE_LEFS)" TECH_LEF=$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -104,7 +110,10 @@ slice_corner_libs = $(foreach vt,$(SLICE_VT_TAGS),\
   $(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(SLICE_LIB_DIR)/fakeram_256x128.lib $(SLICE_LIB_DIR)/fakeregfile_128x64.lib
 SLICE_VIEW_STAGE ?= 6_final
-slice_view = VIEW=$(1) VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=$(SLICE_VIEWS) VIEW_LIBS="$(call slice_corner_libs,$(2))" RESULTS_DIR=$(SLICE_RESULTS) \
+
+# The grade's routed slice is the one after its post-route ECO
+SLICE_VIEW_RESULTS = $(if $(and $(SLICE_GRADE),$(filter 6_final,$(SLICE_VIEW_STAGE))),$(SLICE_RESULTS)_eco,$(SLICE_RESULTS))
+slice_view = VIEW=$(1) VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=$(SLICE_VIEWS) VIEW_LIBS="$(call slice_corner_libs,$(2))" RESULTS_DIR=$(SLICE_VIEW_RESULTS) \
   SDC_FILE=$(abspath $(or $(3),$(SLICE_FLOW_SDC))) PLATFORM_DIR=$(ASAP7_DIR) \
   $(LAYPNR) -threads $(SLICE_THREADS) -exit flow/mqa_slice/write_views.tcl > $(SLICE_VIEWS)/$(1).log 2>&1 \
   || { tail -20 $(SLICE_VIEWS)/$(1).log; exit 1; }
@@ -116,17 +125,17 @@ SLICE_VIEW_FILES  = mqa_slice.lef mqa_slice_slow.lib mqa_slice_typical.lib mqa_s
 
 .PHONY: slice-views slice-views-late
 slice-views:
-	@echo "slice: views of the $(SLICE_OUTLINE) outline at $(SLICE_VIEW_STAGE) in $(SLICE_VIEWS)"
+	@echo "slice: views of the $(SLICE_OUTLINE) outline at $(SLICE_VIEW_STAGE) from $(SLICE_VIEW_RESULTS) in $(SLICE_VIEWS)"
 	rm -rf $(SLICE_VIEWS) && mkdir -p $(SLICE_VIEWS)
 	$(call slice_view,lef,SS)
 	$(call slice_view,slow,SS)
 	$(call slice_view,typical,TT)
 	$(call slice_view,fast,FF)
-	$(call slice_view,func,SS,constraints/mqa_slice.sdc)
-	$(call slice_view,shift,SS,constraints/mqa_slice_shift.sdc)
+	$(call slice_view,func,SS,$(SLICE_FUNC_SDC))
+	$(call slice_view,shift,SS,$(SLICE_SHIFT_SDC))
 	grep -c "^ *PIN " $(SLICE_VIEWS)/mqa_slice.lef
 	grep -A4 "PIN VDD" $(SLICE_VIEWS)/mqa_slice.lef | grep -q "LAYER M6"
-	$(if $(SLICE_VIEW_LAYOUT),cp $(addprefix $(SLICE_RESULTS)/,$(SLICE_VIEW_LAYOUT)) $(SLICE_VIEWS)/)
+	$(if $(SLICE_VIEW_LAYOUT),cp $(addprefix $(SLICE_VIEW_RESULTS)/,$(SLICE_VIEW_LAYOUT)) $(SLICE_VIEWS)/)
 	python3 scripts/check_views.py --cell mqa_slice --dir $(SLICE_VIEWS) --files $(SLICE_VIEW_FILES) \
 	  $(if $(SLICE_VIEW_LAYOUT),--gds $(SLICE_VIEWS)/6_final.gds --memory fakeram_256x128 --memory fakeregfile_128x64 \
 	  --rules $(ASAP7_DIR)/rcx_patterns.rules)

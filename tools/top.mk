@@ -8,10 +8,18 @@ TOP_THREADS ?= 4
 TOP_BUILD   ?= build/flow_top
 TOP_SYNTH   := $(TOP_BUILD)/synth_$(TOP_OUTLINE)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/cordoba_mqa/$(TOP_OUTLINE)
-TOP_CONFIG  := flow/cordoba_mqa/$(if $(filter late,$(TOP_OUTLINE)),config_late.mk,config.mk)
+TOP_CONFIG  := flow/cordoba_mqa/$(if $(filter late 1ghz,$(TOP_OUTLINE)),config_$(TOP_OUTLINE).mk,config.mk)
 TOP_RTL     ?= $(filter-out rtl/macros/%,$(shell jq -r ".files[]" design.json))
-TOP_SDC     := constraints/cordoba_mqa_flow.sdc
+
+# The 1 GHz grade has constraints and SLVT cells of its own
+TOP_GRADE    := $(if $(filter 1ghz,$(TOP_OUTLINE)),_1ghz)
+TOP_SDC      := constraints/cordoba_mqa$(TOP_GRADE)_flow.sdc
+TOP_FUNC_SDC := constraints/cordoba_mqa$(TOP_GRADE).sdc
+TOP_VT_TAGS  := LVT RVT $(if $(TOP_GRADE),SLVT)
 TOP_PLACED  := $(TOP_RESULTS)/3_3_place_gp.def
+
+# The grade's routed levels are those after their post-route ECO
+TOP_FINAL   := $(TOP_RESULTS)$(if $(TOP_GRADE),_eco)
 
 LAYPNR  ?= /usr/local/bin/laypnr
 ASAP7   := $(FLOW_HOME)/platforms/asap7
@@ -23,11 +31,10 @@ SLICE_LIB       ?= $(TOP_SLICE_VIEWS)/mqa_slice_slow.lib
 SLICE_FAST_LIB  ?= $(TOP_SLICE_VIEWS)/mqa_slice_fast.lib
 
 # Slow corner first, since the first library sets the units, then the macros
-TOP_LIBS := $(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
-            $(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
+TOP_LIBS := $(foreach vt,$(TOP_VT_TAGS),$(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
             $(SLICE_LIB) $(ASAP7)/lib/NLDM/fakeram7_256x256.lib
 TOP_LEFS := $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-            $(SLICE_LEF) $(ASAP7)/lef/fakeram7_256x256.lef
+            $(if $(TOP_GRADE),$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) $(SLICE_LEF) $(ASAP7)/lef/fakeram7_256x256.lef
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
@@ -81,15 +88,15 @@ top-report: $(TOP_PLACED)
 
 top-image: $(TOP_PLACED)
 	QT_QPA_PLATFORM=offscreen LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" DEF=$(TOP_PLACED) \
-	IMAGE=$(TOP_BUILD)/top_place$(if $(filter late,$(TOP_OUTLINE)),_late).png \
+	IMAGE=$(TOP_BUILD)/top_place$(if $(filter base,$(TOP_OUTLINE)),,_$(TOP_OUTLINE)).png \
 	openroad -no_init -exit flow/cordoba_mqa/save_image.tcl
 
 top-image-routed:
-	QT_QPA_PLATFORM=offscreen LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" DEF=$(TOP_RESULTS)/6_final.def \
-	IMAGE=$(TOP_BUILD)/top_routed$(if $(filter late,$(TOP_OUTLINE)),_late).png \
+	QT_QPA_PLATFORM=offscreen LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" DEF=$(TOP_FINAL)/6_final.def \
+	IMAGE=$(TOP_BUILD)/top_routed$(if $(filter base,$(TOP_OUTLINE)),,_$(TOP_OUTLINE)).png \
 	openroad -no_init -exit flow/cordoba_mqa/save_image.tcl
-	$(PYTHON_EXE) scripts/scale_image.py $(TOP_BUILD)/top_routed$(if $(filter late,$(TOP_OUTLINE)),_late).png \
-	  $(TOP_BUILD)/top_routed$(if $(filter late,$(TOP_OUTLINE)),_late)_900.png 900
+	$(PYTHON_EXE) scripts/scale_image.py $(TOP_BUILD)/top_routed$(if $(filter base,$(TOP_OUTLINE)),,_$(TOP_OUTLINE)).png \
+	  $(TOP_BUILD)/top_routed$(if $(filter base,$(TOP_OUTLINE)),,_$(TOP_OUTLINE))_900.png 900
 
 top-check: $(TOP_PLACED)
 	openroad -python scripts/check_floorplan.py $(TOP_PLACED) $(TOP_CONFIG) SLICE_LEF=$(abspath $(SLICE_LEF))
@@ -128,7 +135,7 @@ top-layout: top-cts top-grt top-route top-finish
 # With several corners loaded in one session, a model takes the slow clock to output at every corner.
 TOP_VIEWS := $(TOP_BUILD)/views_$(TOP_OUTLINE)
 top_corner_libs = $(call FLAT_CORNER_LIBS,$(1)) $(TOP_SLICE_VIEWS)/mqa_slice_$(2).lib
-top_view = VIEW=$(1) VIEW_DIR=$(or $(5),$(TOP_VIEWS)) VIEW_LIBS="$(call top_corner_libs,$(2),$(3))" RESULTS_DIR=$(TOP_RESULTS) \
+top_view = VIEW=$(1) VIEW_DIR=$(or $(5),$(TOP_VIEWS)) VIEW_LIBS="$(call top_corner_libs,$(2),$(3))" RESULTS_DIR=$(TOP_FINAL) \
   SDC_FILE=$(abspath $(or $(4),$(TOP_SDC))) $(LAYPNR) -threads $(TOP_THREADS) -exit flow/cordoba_mqa/write_views.tcl \
   > $(or $(5),$(TOP_VIEWS))/$(1).log 2>&1 || { tail -20 $(or $(5),$(TOP_VIEWS))/$(1).log; exit 1; }
 TOP_VIEW_FILES = cordoba_mqa.lef cordoba_mqa_slow.lib cordoba_mqa_typical.lib cordoba_mqa_fast.lib cordoba_mqa_func.sdc \
@@ -146,9 +153,9 @@ top-views:
 	$(call top_view,slow,SS,slow)
 	$(call top_view,typical,TT,typical)
 	$(call top_view,fast,FF,fast)
-	$(call top_view,func,SS,slow,constraints/cordoba_mqa.sdc)
+	$(call top_view,func,SS,slow,$(TOP_FUNC_SDC))
 	$(call top_view,shift,SS,slow,constraints/cordoba_mqa_shift.sdc)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_VIEWS)/
 	python3 scripts/check_views.py --cell cordoba_mqa --dir $(TOP_VIEWS) --files $(TOP_VIEW_FILES) \
 	  --gds $(TOP_VIEWS)/6_final.gds --block mqa_slice 4 $(SLICE_RESULTS_DIR)/6_final.gds --memory fakeram7_256x256 \
 	  --memory fakeram_256x128 --memory fakeregfile_128x64 --rules $(ASAP7)/rcx_patterns.rules
@@ -169,7 +176,7 @@ LIBERTY_FLAT        = $(TOP_BUILD)/liberty_flat_$(TOP_OUTLINE)
 LIBERTY_FLAT_LIMIT ?= 10
 LIBERTY_FLAT_LOAD  ?= 4
 LIBERTY_FLAT_DERATE = 0.95 1.05
-liberty_flat_figures = TOP_RESULTS=$(TOP_RESULTS) SLICE_RESULTS=$(SLICE_RESULTS_DIR) CORNER=$(1) FIGURES=$(LIBERTY_FLAT)/$(1).tsv \
+liberty_flat_figures = TOP_RESULTS=$(TOP_FINAL) SLICE_RESULTS=$(SLICE_FINAL_DIR) CORNER=$(1) FIGURES=$(LIBERTY_FLAT)/$(1).tsv \
   PORT_LOAD=$(LIBERTY_FLAT_LOAD) SDC_FILE=$(TOP_VIEWS)/cordoba_mqa_$(1).sdc LIBS="$(call FLAT_CORNER_LIBS,$(2))" \
   $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/liberty_flat.tcl > $(LIBERTY_FLAT)/$(1).log 2>&1 \
   || { tail -5 $(LIBERTY_FLAT)/$(1).log; exit 1; }; tail -3 $(LIBERTY_FLAT)/$(1).log
@@ -220,9 +227,18 @@ trace-scan-links:
 	DB=$(TOP_RESULTS)/6_final.odb $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/trace_scan_links.tcl \
 	  | grep -E "^(scan links|hold buffers)"
 
+# Hold cells of the routed top by class, with their launch and capture groups
+.PHONY: top-hold-classes
+top-hold-classes:
+	@mkdir -p $(TOP_BUILD)/hold
+	DB=$(TOP_FINAL)/6_final.odb $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/hold_classes.tcl \
+	  > $(TOP_BUILD)/hold/$(TOP_OUTLINE)_classes.log 2>&1
+	grep "^hold" $(TOP_BUILD)/hold/$(TOP_OUTLINE)_classes.log
+
 # Flat timing of the routed top with every slice copy's routed netlist and parasitics
 SLICE_RESULTS_DIR ?= build/flow_slice/orfs/results/asap7/mqa_slice/$(TOP_OUTLINE)
-FLAT_CORNER_LIBS = $(foreach vt,LVT RVT,\
+SLICE_FINAL_DIR   ?= $(SLICE_RESULTS_DIR)$(if $(TOP_GRADE),_eco)
+FLAT_CORNER_LIBS = $(foreach vt,$(TOP_VT_TAGS),\
                      $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                      $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                      $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -235,7 +251,7 @@ FLAT_MODES ?= func
 flat-timing:
 	@mkdir -p $(TOP_BUILD)/flat
 	@for mode in $(FLAT_MODES); do \
-	  TOP_RESULTS=$(TOP_RESULTS) SLICE_RESULTS=$(SLICE_RESULTS_DIR) FLAT_MODE=$$mode \
+	  TOP_RESULTS=$(TOP_FINAL) SLICE_RESULTS=$(SLICE_FINAL_DIR) FLAT_MODE=$$mode FLAT_GRADE=$(TOP_GRADE) \
 	  SLOW_LIBS="$(call FLAT_CORNER_LIBS,SS)" FAST_LIBS="$(call FLAT_CORNER_LIBS,FF)" \
 	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(TOP_BUILD)/flat/$(TOP_OUTLINE)_$$mode.log 2>&1; \
 	  grep -E "^flat:|^worst slack|^tns" $(TOP_BUILD)/flat/$(TOP_OUTLINE)_$$mode.log; \
@@ -245,27 +261,40 @@ flat-timing:
 # Flat timing must fail on constraints that the routed top misses
 flat-timing-bad:
 	@mkdir -p $(TOP_BUILD)/flat
-	! TOP_RESULTS=$(TOP_RESULTS) SLICE_RESULTS=$(SLICE_RESULTS_DIR) FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing_tight.sdc \
+	! TOP_RESULTS=$(TOP_FINAL) SLICE_RESULTS=$(SLICE_FINAL_DIR) FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing_tight.sdc \
 	  SLOW_LIBS="$(call FLAT_CORNER_LIBS,SS)" FAST_LIBS="$(call FLAT_CORNER_LIBS,FF)" \
 	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(TOP_BUILD)/flat/tight.log 2>&1
 	grep "^flat: FAIL, func worst max slack -" $(TOP_BUILD)/flat/tight.log
 
-# Slice input budgets held by the routed top, each corner in a session of its own
-flat_budget = TOP_RESULTS=$(TOP_RESULTS) SLICE_RESULTS=$(SLICE_RESULTS_DIR) FLAT_CORNER=$(1) FLAT_LIBS="$(call FLAT_CORNER_LIBS,$(1))" \
-  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_budgets.tcl > $(TOP_BUILD)/flat/$(TOP_OUTLINE)_budgets_$(1).log 2>&1; \
-  grep "^flat budgets:" $(TOP_BUILD)/flat/$(TOP_OUTLINE)_budgets_$(1).log; \
-  grep -q "^flat budgets: done" $(TOP_BUILD)/flat/$(TOP_OUTLINE)_budgets_$(1).log
+# Slice input budgets held by the routed top, each corner and mode in a session of its own
+FLAT_TOP_SDC_func    = constraints/cordoba_mqa$(TOP_GRADE).sdc
+FLAT_TOP_SDC_shift   = constraints/cordoba_mqa_shift.sdc
+FLAT_SLICE_SDC_func  = constraints/mqa_slice$(TOP_GRADE).sdc
+FLAT_SLICE_SDC_shift = constraints/mqa_slice$(TOP_GRADE)_shift.sdc
+
+flat_budget = TOP_RESULTS=$(TOP_FINAL) SLICE_RESULTS=$(SLICE_FINAL_DIR) FLAT_CORNER=$(1) FLAT_LIBS="$(call FLAT_CORNER_LIBS,$(1))" \
+  FLAT_MODE=$(2) FLAT_TOP_SDC=$(FLAT_TOP_SDC_$(2)) FLAT_SLICE_SDC=$(FLAT_SLICE_SDC_$(2)) \
+  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_budgets.tcl > $(TOP_BUILD)/flat/$(TOP_OUTLINE)_budgets_$(1)_$(2).log 2>&1; \
+  grep "^flat budgets:" $(TOP_BUILD)/flat/$(TOP_OUTLINE)_budgets_$(1)_$(2).log; \
+  grep -q "^flat budgets: done" $(TOP_BUILD)/flat/$(TOP_OUTLINE)_budgets_$(1)_$(2).log
 
 flat-budgets:
 	@mkdir -p $(TOP_BUILD)/flat
-	@$(call flat_budget,FF)
-	@$(call flat_budget,SS)
+	@$(call flat_budget,FF,func)
+	@$(call flat_budget,FF,shift)
+	@$(call flat_budget,SS,func)
+	@$(call flat_budget,SS,shift)
 
-# The budget check must fail on a budget that the routed top does not give
+# The budget check must fail on a budget that the routed top does not give, and on a slice input without a minimum
 flat-budgets-bad:
 	@mkdir -p $(TOP_BUILD)/flat
-	! TOP_RESULTS=$(TOP_RESULTS) SLICE_RESULTS=$(SLICE_RESULTS_DIR) FLAT_CORNER=FF FLAT_LIBS="$(call FLAT_CORNER_LIBS,FF)" \
-	  FLAT_MIN_INPUT=150 $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_budgets.tcl > $(TOP_BUILD)/flat/budgets_bad.log 2>&1
+	! TOP_RESULTS=$(TOP_FINAL) SLICE_RESULTS=$(SLICE_FINAL_DIR) FLAT_CORNER=FF FLAT_LIBS="$(call FLAT_CORNER_LIBS,FF)" \
+	  FLAT_TOP_SDC=$(FLAT_TOP_SDC_func) FLAT_SLICE_SDC=$(FLAT_SLICE_SDC_func) FLAT_MIN_INPUT=150 $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_budgets.tcl > $(TOP_BUILD)/flat/budgets_bad.log 2>&1
 	grep "^flat budgets: FAIL, [0-9]* slice inputs arrive less than 150 ps" $(TOP_BUILD)/flat/budgets_bad.log
+	sed -f tests/cases/flat_budgets_no_credit_minimum.sed $(FLAT_SLICE_SDC_func) > $(TOP_BUILD)/flat/$(TOP_OUTLINE)_no_credit_minimum.sdc
+	! TOP_RESULTS=$(TOP_FINAL) SLICE_RESULTS=$(SLICE_FINAL_DIR) FLAT_CORNER=FF FLAT_LIBS="$(call FLAT_CORNER_LIBS,FF)" \
+	  FLAT_TOP_SDC=$(FLAT_TOP_SDC_func) FLAT_SLICE_SDC=$(TOP_BUILD)/flat/$(TOP_OUTLINE)_no_credit_minimum.sdc \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_budgets.tcl > $(TOP_BUILD)/flat/$(TOP_OUTLINE)_budgets_no_minimum.log 2>&1
+	grep "^flat budgets: FAIL, u_slice[0-3]/disp_credit has no minimum" $(TOP_BUILD)/flat/$(TOP_OUTLINE)_budgets_no_minimum.log
 
 .DEFAULT_GOAL := $(TOP_SAVED_GOAL)
