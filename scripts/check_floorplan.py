@@ -8,7 +8,7 @@ import sys
 import odb
 
 CHANNEL_MAX_UM = 12.0
-SLICE_UTILIZATION_PCT = {"base": (51.8, 52.2), "late": (52.0, 56.0)}
+SLICE_UTILIZATION_PCT = {"base": (51.8, 52.2), "1ghz": (51.8, 52.2), "late": (52.0, 56.0)}
 TREE_GROWTH_PCT = (1.0, 3.0)
 TOP_ASPECT = (1.5, 0.005)
 LATE_HEIGHT_SHARE = (0.94, 0.0005)
@@ -124,9 +124,9 @@ report("settings", layer_ok and die_ok,
        f"routing {settings['MIN_ROUTING_LAYER']}-{settings['MAX_ROUTING_LAYER']} (wanted up to {level['top_layer']}), "
        f"die {settings['DIE_AREA']} {'matches' if die_ok else 'differs from'} the layout")
 
-# Outline of the top: 1.5:1 in the base outline, and 94% of the base height in the late one
+# Outline of the top: 1.5:1 in the base outline and its 1 GHz grade, and 94% of the base height in the late one
 variant = settings.get("FLOW_VARIANT", "base")
-if is_top and variant == "base":
+if is_top and variant in ("base", "1ghz"):
     aspect = die.dx() / die.dy()
     wanted, tolerance = TOP_ASPECT
     report("outline", abs(aspect - wanted) <= tolerance,

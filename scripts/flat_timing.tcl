@@ -3,7 +3,8 @@
 set top_results $::env(TOP_RESULTS)
 set slice_results $::env(SLICE_RESULTS)
 set mode $::env(FLAT_MODE)
-set sdc_file [dict get {func constraints/cordoba_mqa.sdc shift constraints/cordoba_mqa_shift.sdc} $mode]
+set grade [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : ""}]
+set sdc_file [dict get [list func constraints/cordoba_mqa$grade.sdc shift constraints/cordoba_mqa_shift.sdc] $mode]
 if {[info exists ::env(FLAT_SDC)]} {
   set sdc_file $::env(FLAT_SDC)
 }
