@@ -54,6 +54,7 @@ if {[llength $leaves] == 0} {
 # The ring then takes its clock with the registers beside it, not one leaf later.
 set ring_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
+set ring_buffers {}
 foreach pin $::memory_clock_pins {
   lassign $pin inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -77,6 +78,7 @@ foreach pin $::memory_clock_pins {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   $iterm connect $net
+  lappend ring_buffers [list $inst_name $buffer $feed]
   puts [format "cts: %s/%s on ring_clock_%d from %s, %.1f um away" $inst_name $pin_name $index [$feed getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   incr index
@@ -88,6 +90,75 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(MQA_SDC_FILE)
 estimate_parasitics -placement
+
+# Clock each ring macro ahead of the egress registers that write it, one tree level at a time, where asked
+# The ring takes 50 ps of hold at its pins, and clocked level with the egress registers it got its margin only
+# through hold cells, which also sat on the egress outputs' setup paths where the word fans out to both. Each level
+# up the tree clocks it one buffer earlier. The first level whose input hold slack reaches the repair margin is
+# kept, unless the inputs' setup slack would fall below its margin or the hold slack of the ring's read paths
+# below the hold margin.
+proc ring_input_slack {inst_name side} {
+  set worst inf
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc ring_output_hold {inst_name} {
+  set paths [find_timing_paths -from [get_cells $inst_name] -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return inf
+  }
+  get_property [lindex $paths 0] slack
+}
+
+if {[info exists ::env(MQA_RING_CLOCK_CLIMB)] && $::env(MQA_RING_CLOCK_CLIMB)} {
+  set hold_target $::env(HOLD_SLACK_MARGIN)
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+  foreach ring $ring_buffers {
+    lassign $ring inst_name buffer feed
+    set feeds [list $feed]
+    set choice 0
+    while 1 {
+      set level [expr {[llength $feeds] - 1}]
+      set hold [ring_input_slack $inst_name min]
+      set setup [ring_input_slack $inst_name max]
+      set read_hold [ring_output_hold $inst_name]
+      puts [format "cts: %s level %d from %s, input hold %.1f ps, input setup %.1f ps, read hold %.1f ps" $inst_name \
+        $level [[lindex $feeds end] getName] $hold $setup $read_hold]
+      if {$level > 0 && ($setup < $setup_margin || $read_hold < $hold_target)} {
+        break
+      }
+      set choice $level
+      if {$hold >= $hold_target} {
+        break
+      }
+      set driver "NULL"
+      foreach iterm [[lindex $feeds end] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend feeds [[$driver findITerm A] getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $feeds end]
+      estimate_parasitics -placement
+    }
+    if {$choice != [llength $feeds] - 1} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $feeds $choice]
+      estimate_parasitics -placement
+    }
+    puts "cts: $inst_name clocked from [[lindex $feeds $choice] getName], $choice levels above its leaf"
+  }
+}
 report_clock_latency -include_internal_latency
 
 # Repair setup, then hold with the HB delay cells
