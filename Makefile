@@ -8,7 +8,9 @@ SLICE_SAVED_GOAL := help
 
 include tools/slice.mk
 include tools/top.mk
+include tools/eco.mk
 include tools/checks.mk
+include tools/grade.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
@@ -18,7 +20,7 @@ help:
 	@echo "make ci          the checks of every landing (README, Testing)"
 	@echo "make model       the Murphi models of the messages and the slot-store pipeline"
 	@echo "make signoff     every level from a clean checkout, then the sign-off command and the own checks"
-	@echo "make views       the hand-off views of both levels in both outlines, once both are routed"
+	@echo "make views       the hand-off views of both levels in both outlines and the 1 GHz grade, once routed"
 
 # Checks of every landing
 ci:
@@ -28,12 +30,14 @@ ci:
 signoff:
 	bash scripts/signoff_steps.sh
 
-# Hand-off views of both levels in both outlines
+# Hand-off views of both levels in both outlines and the 1 GHz grade
 views:
 	$(MAKE) slice-views SLICE_OUTLINE=base
 	$(MAKE) slice-views SLICE_OUTLINE=late
+	$(MAKE) slice-views SLICE_OUTLINE=1ghz
 	$(MAKE) top-views TOP_OUTLINE=base
 	$(MAKE) top-views TOP_OUTLINE=late
+	$(MAKE) top-views TOP_OUTLINE=1ghz
 	$(MAKE) pin-table
 
 # Sign-off groups that need only the sources
@@ -55,15 +59,17 @@ floorplan-check:
 model:
 	bash model/run.sh
 
-# Sums of the levels' own figures, in both outlines
+# Sums of the levels' own figures, in both outlines and the 1 GHz grade
 ir-total:
 	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_base/report.json --top build/signoff/cordoba_mqa_base/report.json \
 	  --top-grid build/signoff/cordoba_mqa_base/ir
 	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_late/report.json --top build/signoff/cordoba_mqa_late/report.json \
 	  --top-grid build/signoff/cordoba_mqa_late/ir
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_1ghz/report.json --top build/signoff/cordoba_mqa_1ghz/report.json \
+	  --top-grid build/signoff/cordoba_mqa_1ghz/ir
 
 # Own checks on their bad inputs
-checks-bad: project-checks-bad top-check-bad top-views-bad liberty-flat-bad pin-table-bad flat-budgets-bad late-eq-bad bench-seeds-bad
+checks-bad: project-checks-bad top-check-bad top-views-bad liberty-flat-bad pin-table-bad flat-budgets-bad late-eq-bad bench-seeds-bad grade-paths-bad
 	! python3 scripts/ir_total.py --slice tests/cases/ir_total_over_slice.json --top tests/cases/ir_total_over_top.json
 	! python3 scripts/ir_total.py --slice tests/cases/ir_grid_over/slice.json --top tests/cases/ir_grid_over/report.json \
 	  --top-grid tests/cases/ir_grid_over > build/ir_grid_over.log

@@ -53,21 +53,47 @@ top_outline() {
     --out build/signoff/cordoba_mqa_$outline
 }
 
-# Both outlines side by side, each level after the one below it
-# The slice's synthesis is shared, so it runs first.
+# Slice of the 1 GHz grade, from its own netlist through the post-route ECO
+slice_grade() {
+  step slice_1ghz_synth make slice-synth SLICE_OUTLINE=1ghz
+  step slice_1ghz_flow make slice-place slice-place-check SLICE_OUTLINE=1ghz
+  step slice_1ghz_layout make slice-layout SLICE_OUTLINE=1ghz
+  step slice_1ghz_eco make slice-eco SLICE_OUTLINE=1ghz
+  step slice_1ghz_views make slice-views SLICE_OUTLINE=1ghz
+  step slice_1ghz_signoff signoff run signoff/mqa_slice_1ghz.toml -j 6 --out build/signoff/mqa_slice_1ghz
+}
+
+# Top of the 1 GHz grade on the grade's slice, through the post-route ECO
+top_grade() {
+  step top_1ghz_place make top-place TOP_OUTLINE=1ghz
+  step top_1ghz_check make top-check TOP_OUTLINE=1ghz
+  step top_1ghz_layout make top-layout TOP_OUTLINE=1ghz
+  step top_1ghz_eco make top-eco TOP_OUTLINE=1ghz
+  step top_1ghz_hold_classes make top-hold-classes TOP_OUTLINE=1ghz
+  step flat_timing_1ghz make flat-timing FLAT_MODES="func shift" TOP_OUTLINE=1ghz
+  step flat_budgets_1ghz make flat-budgets TOP_OUTLINE=1ghz
+  step top_1ghz_views make top-views TOP_OUTLINE=1ghz
+  step top_1ghz_signoff signoff run signoff/cordoba_mqa_1ghz.toml -j 6 --out build/signoff/cordoba_mqa_1ghz
+}
+
+# Both outlines and the grade side by side, each level after the one below it
+# The released outlines share the slice's synthesis, so it runs first.
 step slice_synth make slice-synth
 slice_outline base > build/release/outline_base.out 2>&1 &
 slice_outline late > build/release/outline_late.out 2>&1 &
+slice_grade > build/release/outline_1ghz.out 2>&1 &
 wait
 top_outline base >> build/release/outline_base.out 2>&1 &
 top_outline late >> build/release/outline_late.out 2>&1 &
+top_grade >> build/release/outline_1ghz.out 2>&1 &
 wait
-cat build/release/outline_base.out build/release/outline_late.out
+cat build/release/outline_base.out build/release/outline_late.out build/release/outline_1ghz.out
 
-# Own checks on the routed layouts of both outlines
+# Own checks on the routed layouts of both outlines and the grade
 step pin_table make pin-table
 step own_checks make project-checks
 step own_checks_late make project-checks CHECK_OUTLINE=late
+step own_checks_1ghz make project-checks CHECK_OUTLINE=1ghz
 step late_eq make late-eq
 step ir_total make ir-total
 
