@@ -210,16 +210,21 @@ liberty-flat-bad:
 .PHONY: pin-table pin-table-bad
 pin-table:
 	python3 scripts/pin_table.py $(TOP_BUILD)/views_base/cordoba_mqa.lef $(TOP_BUILD)/views_late/cordoba_mqa.lef \
-	  > $(TOP_BUILD)/pin_table.rst
+	  --same $(TOP_BUILD)/views_1ghz/cordoba_mqa.lef > $(TOP_BUILD)/pin_table.rst
 	grep "^pin table:" $(TOP_BUILD)/pin_table.rst
 
-# The rule must fail on a late abstract with one west pin moved
+# The rule must fail on a late abstract with one west pin moved, and on a grade's abstract with that pin moved
 pin-table-bad:
 	sed -f tests/cases/pin_table_moved_west.sed $(TOP_BUILD)/views_late/cordoba_mqa.lef > $(TOP_BUILD)/pin_table_moved_west.lef
 	! cmp -s $(TOP_BUILD)/views_late/cordoba_mqa.lef $(TOP_BUILD)/pin_table_moved_west.lef
 	! python3 scripts/pin_table.py $(TOP_BUILD)/views_base/cordoba_mqa.lef $(TOP_BUILD)/pin_table_moved_west.lef \
 	  > $(TOP_BUILD)/pin_table_moved_west.log
 	grep "^pin table: entry0_valid moves" $(TOP_BUILD)/pin_table_moved_west.log
+	sed -f tests/cases/pin_table_moved_west.sed $(TOP_BUILD)/views_1ghz/cordoba_mqa.lef > $(TOP_BUILD)/pin_table_grade_moved_west.lef
+	! cmp -s $(TOP_BUILD)/views_1ghz/cordoba_mqa.lef $(TOP_BUILD)/pin_table_grade_moved_west.lef
+	! python3 scripts/pin_table.py $(TOP_BUILD)/views_base/cordoba_mqa.lef $(TOP_BUILD)/views_late/cordoba_mqa.lef \
+	  --same $(TOP_BUILD)/pin_table_grade_moved_west.lef > $(TOP_BUILD)/pin_table_grade_moved_west.log
+	grep "^pin table: entry0_valid is at" $(TOP_BUILD)/pin_table_grade_moved_west.log
 
 # Scan links and hold buffers of the routed top
 .PHONY: trace-scan-links
