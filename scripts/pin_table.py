@@ -53,6 +53,8 @@ def main():
     parser.add_argument("base", help="top abstract of the base outline")
     parser.add_argument("late", help="top abstract of the late-change outline")
     parser.add_argument("--update", help="document whose marked table is replaced")
+    parser.add_argument("--same", action="append", default=[],
+                        help="top abstract of a grade of the base outline, whose die and pins must equal the base's")
     arguments = parser.parse_args()
 
     (width, base_height), base = read_abstract(arguments.base)
@@ -87,6 +89,20 @@ def main():
     if faults:
         fail(f"{faults} pins break the outline rule")
     print(f"pin table: west and east pins identical in both outlines, north pins {drop:.3f} um lower in the late one")
+
+    # Hold each grade of the base outline to the base's die and pins
+    for path in arguments.same:
+        size, pins = read_abstract(path)
+        if size != (width, base_height):
+            fail(f"{path} has a die of {size[0]} x {size[1]}, the base {width} x {base_height}")
+        if set(pins) != set(base):
+            fail(f"{path} and the base abstract have different pins")
+        moved = [name for name, pin in pins.items() if pin != base[name]]
+        for name in moved[:10]:
+            print(f"pin table: {name} is at {pins[name]} in {path}, at {base[name]} in the base outline")
+        if moved:
+            fail(f"{len(moved)} pins of {path} differ from the base outline")
+        print(f"pin table: {path} has the base outline's die and all {len(pins)} signal pins on the same layers and places")
 
     # Group the pins of each edge into buses in edge order
     along = {"west": lambda pin: -pin[2], "east": lambda pin: -pin[2], "north": lambda pin: pin[1], "south": lambda pin: pin[1]}
