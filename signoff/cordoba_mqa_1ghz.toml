@@ -8,6 +8,10 @@ synth = "build/flow_top/synth_1ghz/cordoba_mqa.v"
 def = "build/flow_top/results/asap7/cordoba_mqa/1ghz_eco/6_final.def"
 gds = "build/flow_top/results/asap7/cordoba_mqa/1ghz_eco/6_final.gds"
 
+# The bench's workload at the grade's period
+[power]
+workload = "test=workload +period_ns=1.0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cordoba_mqa_1ghz.sdc"]

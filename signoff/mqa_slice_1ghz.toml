@@ -8,6 +8,10 @@ synth = "build/flow_slice/synth_1ghz/mqa_slice.v"
 def = "build/flow_slice/orfs/results/asap7/mqa_slice/1ghz_eco/6_final.def"
 gds = "build/flow_slice/orfs/results/asap7/mqa_slice/1ghz_eco/6_final.gds"
 
+# The bench's workload at the grade's period
+[power]
+workload = "test=workload +period_ns=1.0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mqa_slice_1ghz.sdc"]
