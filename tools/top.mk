@@ -157,7 +157,7 @@ top-views:
 	$(call top_view,shift,SS,slow,constraints/cordoba_mqa_shift.sdc)
 	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_VIEWS)/
 	python3 scripts/check_views.py --cell cordoba_mqa --dir $(TOP_VIEWS) --files $(TOP_VIEW_FILES) \
-	  --gds $(TOP_VIEWS)/6_final.gds --block mqa_slice 4 $(SLICE_RESULTS_DIR)/6_final.gds --memory fakeram7_256x256 \
+	  --gds $(TOP_VIEWS)/6_final.gds --block mqa_slice 4 $(SLICE_FINAL_DIR)/6_final.gds --memory fakeram7_256x256 \
 	  --memory fakeram_256x128 --memory fakeregfile_128x64 --rules $(ASAP7)/rcx_patterns.rules
 	$(MAKE) --no-print-directory -f tools/top.mk liberty-flat
 
