@@ -31,6 +31,22 @@ cordoba_mqa-late,setup_slack_ns,0.119545
 cordoba_mqa-late,synth_cells,15580
 cordoba_mqa-late,timed_endpoints,32828
 cordoba_mqa-late,wire_length_um,504428
+cordoba_mqa_1ghz,bench_egress_updates_per_cycle,1
+cordoba_mqa_1ghz,bench_entry_to_egress_cycles,9
+cordoba_mqa_1ghz,bench_single_port_updates_per_cycle,1
+cordoba_mqa_1ghz,cell_area_um2,4145.63
+cordoba_mqa_1ghz,core_area_um2,123074
+cordoba_mqa_1ghz,die_area_um2,124524
+cordoba_mqa_1ghz,excepted_endpoints,328
+cordoba_mqa_1ghz,exceptions,17
+cordoba_mqa_1ghz,hold_slack_ns,0.005056
+cordoba_mqa_1ghz,max_delays_ns,13.5
+cordoba_mqa_1ghz,period_ns,1
+cordoba_mqa_1ghz,power_mw,250.051
+cordoba_mqa_1ghz,setup_slack_ns,0.087754
+cordoba_mqa_1ghz,synth_cells,15476
+cordoba_mqa_1ghz,timed_endpoints,32828
+cordoba_mqa_1ghz,wire_length_um,511206
 mqa_slice-base,bench_egress_updates_per_cycle,1
 mqa_slice-base,bench_entry_to_egress_cycles,9
 mqa_slice-base,bench_single_port_updates_per_cycle,1
@@ -61,3 +77,18 @@ mqa_slice-late,setup_slack_ns,0.092168
 mqa_slice-late,synth_cells,19575
 mqa_slice-late,timed_endpoints,26606
 mqa_slice-late,wire_length_um,253531
+mqa_slice_1ghz,bench_egress_updates_per_cycle,1
+mqa_slice_1ghz,bench_entry_to_egress_cycles,9
+mqa_slice_1ghz,bench_single_port_updates_per_cycle,1
+mqa_slice_1ghz,cell_area_um2,3920.23
+mqa_slice_1ghz,core_area_um2,20802.3
+mqa_slice_1ghz,die_area_um2,21450
+mqa_slice_1ghz,excepted_endpoints,0
+mqa_slice_1ghz,exceptions,4
+mqa_slice_1ghz,hold_slack_ns,0.00851
+mqa_slice_1ghz,period_ns,1
+mqa_slice_1ghz,power_mw,56.311
+mqa_slice_1ghz,setup_slack_ns,0.054795
+mqa_slice_1ghz,synth_cells,19909
+mqa_slice_1ghz,timed_endpoints,26606
+mqa_slice_1ghz,wire_length_um,254413
