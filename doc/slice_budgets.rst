@@ -104,6 +104,57 @@ Budgets
 Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output carries
 4 fF, as at the top's pins.
 
+1 GHz grade
+-----------
+
+The grade of the base outline runs the core clock at 1,000 ps with the same
+top pins, wires and registers, so the split is derived again for 965 ps
+after the uncertainty. The outside share of every registered port falls to
+500 ps: the top's register keeps its 135 ps and the buffered wire along the
+band gets 365 ps. Inside the slice, 1,000 - 35 - 500 = 465 ps remain.
+
+``entry_ready`` keeps the sum of the top's pin budget and the wire, 780 ps,
+without the rounding, which leaves the slice 1,000 - 35 - 780 = 185 ps from
+its clock to the pin. The minimum budget of 15 ps and the shift budgets stay
+as in the released outlines.
+
+.. list-table:: Slice port budgets of the 1 GHz grade (ps, from the mean clock arrival)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Minimum
+     - Maximum, ``func``
+     - Maximum, ``shift``
+   * - data inputs as above
+     - in
+     - 15
+     - 500
+     - 500
+   * - data outputs as above
+     - out
+     - 0
+     - 500
+     - 500
+   * - ``entry_ready``
+     - out
+     - 0
+     - 780
+     - 780
+   * - ``scan_in``
+     - in
+     - 0
+     - 500
+     - 5,000
+   * - ``scan_out``
+     - out
+     - 0
+     - 500
+     - 5,000
+
+The grade's constraint files are ``constraints/mqa_slice_1ghz.sdc``,
+``mqa_slice_1ghz_shift.sdc`` and ``mqa_slice_1ghz_flow.sdc``.
+
 Constraint files
 ----------------
 

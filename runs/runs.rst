@@ -399,3 +399,47 @@ that decided something is named in the first column.
      - 0
      - as run 024
      - release 1.0; every figure and routed DEF of run 024 reproduced
+   * - `026 <026_grade_1ghz.rst>`_
+     - 2026-12-27
+     - released base layouts of run 024 timed at 1.000 ns
+     - timing only
+     - slice -67.4, top -97.1, flat -101.0
+     - not summed; 144, 237 and 815 endpoints failing
+     - +10.8, +8.9 and +8.9 (FF)
+     - 0
+     - 0
+     - as run 024
+     - the grade's worst path groups and causes
+   * - `026 <026_grade_1ghz.rst>`_
+     - 2026-12-27
+     - slice, 1 GHz grade of the base outline, after its ECO
+     - whole sign-off run
+     - +54.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 51.8%; 23,414 cells, 621 hold cells, 3.61% SLVT
+     - SIGNOFF PASS at 1.000 ns
+   * - `026 <026_grade_1ghz.rst>`_
+     - 2026-12-27
+     - top, 1 GHz grade, attempts 1 to 4
+     - post-route ECO and flat timing
+     - flat +39.9, +4.6, +7.8, +36.8 and -3.0
+     - 0, 0, 0, 0 and -
+     - flat +2.3, -0.5, +8.8, +8.8 and -10.4
+     - 0
+     - 0
+     - 3,565, 1,240, 1,864, 1,245 and 1,388 hold cells
+     - attempt 3: rings climb the tree, no hold repair at global route
+   * - `026 <026_grade_1ghz.rst>`_
+     - 2026-12-27
+     - top, 1 GHz grade, after its ECO
+     - whole sign-off run
+     - +87.8 (flat +36.8)
+     - 0
+     - +5.1 (FF; flat +8.8)
+     - 0
+     - 0
+     - 77.5%; 22,039 cells, 1,245 hold cells, 3.84% SLVT
+     - SIGNOFF FAIL on ir alone, listed as a tool: row
