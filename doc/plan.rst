@@ -288,6 +288,12 @@ Timing is closed at SS (0.63 V, 100 C) with 5% OCV and at FF for hold, with
 clocks from the tester at 10 ns, and ``scan_mode`` holds the synchronizer
 outputs inactive and opens every clock gate through its test enable.
 
+The base outline has a 1 GHz grade, in which ``clk`` runs at 1.000 ns. It
+keeps the RTL, the pipeline and its latency, the floorplan, the pins, the
+top's port budgets in picoseconds and every other target above. The slice
+budgets of the grade are derived in the slice budget document, and what the
+grade changes at the chip is listed in the integration notes.
+
 .. list-table:: Top port budgets in ``func``
    :header-rows: 1
 
