@@ -8,7 +8,8 @@ its egress link toward the matching engine on the east, and its AHB-Lite and
 scan pins on the north edge. The block is delivered in two outlines, because
 the drop-copy recorder to the north may take a strip of the block's north
 edge in the next stepping. Both outlines have the same RTL, the same west and
-east pins and the same M7 reservation.
+east pins and the same M7 reservation. The base outline also comes in a 1 GHz
+grade, a drop-in for the same chip floorplan (see `1 GHz grade`_).
 
 Every figure below comes from a make target or script that you can run
 again on a new layout. The command that gave a figure is named beside it,
@@ -21,8 +22,8 @@ Views
 Each level has its own set of views for each outline, built from the routed
 layouts once both levels are routed (``make signoff``, or ``make views`` on
 existing layouts). ``make views`` runs ``slice-views`` and ``top-views`` for
-both outlines and then the pin rule of `Pins`_. ``OUTLINE`` below is ``base``
-or ``late``. The views stay in the build folder and are never committed.
+both outlines and the 1 GHz grade and then the pin rule of `Pins`_.
+``OUTLINE`` below is ``base``, ``late`` or ``1ghz``. The views stay in the build folder and are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -887,6 +888,96 @@ These were not checked:
   scripts above only. The sign-off command checks the slice's views where
   the top uses them, and no view of the top.
 * The SPEF is the extraction of the kit's single RC model at every corner.
+
+1 GHz grade
+-----------
+
+The grade runs ``clk`` at 1.000 ns in the base outline. It is a drop-in for
+the base outline in the same chip floorplan: you swap its views for the
+base outline's and keep everything else.
+
+What stays the same:
+
+* the die (432.224 x 288.1 um), every signal pin on the same layer and at the
+  same place (``make pin-table`` holds the grade's abstract to the base
+  outline's), and the pin budgets in picoseconds;
+* the routing layers, M2 to M7 for signals and M8 and M9 for supply, and the
+  46 reserved M7 groups, open over the full height of the abstract;
+* the supply straps and the bump grid of `Power`_, and the IR split between
+  the levels;
+* the 34 macros and their places, the scan chains, the resets and their
+  sequence, the 400 MHz ``hclk`` and the 100 MHz shift clock;
+* the RTL and the behaviour at the pins.
+
+What differs, with the base outline's figures from run 024 and the grade's
+from run 026:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base outline, 850 MHz
+     - 1 GHz grade
+     - Source
+   * - Core clock ``clk``
+     - 1.176 ns (850 MHz)
+     - 1.000 ns (1 GHz)
+     - constraints
+   * - Cells after synthesis, slice and top's own
+     - 19,575 and 15,587
+     - 19,909 and 15,476
+     - sign-off ``size``
+   * - Cells placed, slice and top's own
+     - 23,234 and 24,084
+     - 23,414 and 22,039
+     - sign-off, own SLVT check
+   * - Hold cells, slice and top
+     - 833 and 3,201
+     - 621 and 1,245
+     - ``make slice-hold-classes``, ``make top-hold-classes``
+   * - SLVT share of cells, slice and top
+     - 0% and 0%
+     - 3.61% (845) and 3.84% (846)
+     - own SLVT check
+   * - Power of the workload, slice and top (TT)
+     - 51.1 mW and 227.6 mW
+     - 56.3 mW and 250.1 mW
+     - sign-off ``power``
+   * - Leakage, slice and top (TT)
+     - 1.04 mW and 0.26 mW
+     - 1.05 mW and 0.27 mW
+     - sign-off ``power``
+   * - Setup slack at SS, slice, top and flat
+     - +114.6, +101.4 and +86.3 ps
+     - +54.8, +87.8 and +36.8 ps
+     - sign-off, ``make flat-timing``
+   * - Hold slack, slice, top and flat
+     - +10.6, +11.6 and +9.5 ps
+     - +8.5, +5.1 and +8.8 ps
+     - sign-off, ``make flat-timing``
+   * - ``clk`` insertion from the top's views, slow and fast
+     - 295.6 to 423.5 and 191.9 to 275.0 ps
+     - 276.2 to 414.8 and 174.2 to 257.8 ps
+     - ``scripts/view_figures.py``
+   * - ``clk`` spread at the top's flops, slow and fast
+     - 55.1 and 41.7 ps
+     - 72.1 and 32.8 ps
+     - ``make check-clock``
+   * - Clock skew and insertion at SS, slice and top
+     - 26.5 and 242 ps, 38.4 and 399 ps
+     - 46.0 and 229 ps, 46.4 and 417 ps
+     - sign-off ``clocks``
+   * - Static IR drop, slice plus top's own grid, VDD and VSS
+     - 1.50% and 1.51%
+     - 1.54% and 1.61%
+     - ``make ir-total``
+
+The grade's views are in ``build/flow_top/views_1ghz`` and
+``build/flow_slice/views_1ghz``, built from the layouts after the post-route
+ECO (``make signoff`` or ``make views``). The constraints of its modes are
+``constraints/cordoba_mqa_1ghz.sdc`` and ``constraints/cordoba_mqa_shift.sdc``,
+and its slice budgets are derived in the slice budget document. The late-change
+outline has no 1 GHz grade.
 
 Refreshing the figures
 ----------------------

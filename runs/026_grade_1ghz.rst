@@ -146,6 +146,19 @@ Floorplan and placement
    the release) has more than 100 ps to spare after synthesis. The die,
    pins, macros and slice placement stay as released.
 
+   The egress outputs read worse in flat timing than at the top alone (by
+   33 ps at ``egress_data[25]`` in run 024, and by 38 ps in the grade). The
+   path reports show why. The output budget counts from the register nearest
+   the mean clock arrival. At the top alone that mean is over the top's own
+   registers; flat, it is over every register, and the slices' 24,000
+   registers take the clock earlier than the top's, so the reference moves to
+   a slice register (``u_slice2/u_dispatcher.g_age[0].age_limit[6]`` at
+   362.8 ps at SS in the grade) and the required time moves with it. The
+   egress registers launch late besides: they sit behind ``u_egress``'s clock
+   gate, which hangs at a leaf and drives two more buffer levels, so their
+   clock arrives at 447 ps. Neither is a wire: the path from the register to
+   the pin is three cells and 220 ps.
+
 Useful skew
    None is set on purpose beyond the rings' climb above, which clocks the
    rings two and three buffer levels ahead of their leaf.
@@ -264,9 +277,9 @@ after is the grade, both by ``make grade-paths``, except the sign-off rows.
    * - power of the workload (TT), slice and top
      - 51.1 and 227.6 mW at 850 MHz
      - 56.3 and 250.1 mW at 1 GHz
-   * - leakage (TT), slice
-     - 1.038 mW
-     - 1.048 mW
+   * - leakage (TT), slice and top
+     - 1.038 and 0.264 mW
+     - 1.048 and 0.274 mW
 
 The grade's own worst groups:
 
@@ -285,7 +298,10 @@ Power
    The slice's workload power rises from 51.06 to 56.31 mW, of which the
    memories' share (power.macro_mw and their own models) is 46.55 and
    51.40 mW. Leakage moves from 1.038 to 1.048 mW, so the 845 SLVT cells add
-   about 0.01 mW at TT.
+   about 0.01 mW at TT. The top's own power rises from 227.6 to 250.1 mW
+   (the ring macros 221.1 and 242.9 mW of it), and its leakage from 0.264
+   to 0.274 mW with 846 SLVT cells. The 850 MHz figures are those of the
+   released base outline, whose whole runs were repeated in run 027.
 
 ECO report of the grade's top::
 
