@@ -443,3 +443,14 @@ that decided something is named in the first column.
      - 0
      - 77.5%; 22,039 cells, 1,245 hold cells, 3.84% SLVT
      - SIGNOFF FAIL on ir alone, listed as a tool: row
+   * - `027 <027_release_1_1.rst>`_
+     - 2026-12-27
+     - both levels in both outlines and the 1 GHz grade, clean checkout of ``54751b5``, then ``--release`` for the grade
+     - ``make signoff`` and release runs
+     - as runs 024 and 026
+     - 0
+     - as runs 024 and 026
+     - 0
+     - 0
+     - as runs 024 and 026
+     - release 1.1; every recorded figure reproduced, 44 of 44 steps passed
