@@ -158,7 +158,11 @@ gets exactly one outcome:
    * - throttle reject
      - the session's window total before this entry's charge is at least
        the session's ``LIMIT``
-     - notice kind 1; nothing stored
+     - notice kind 1; nothing stored; event ``reject_throttle``
+   * - crossed-quote reject (release 1.2 on)
+     - not a throttle reject, both quantities are non-zero, and the bid
+       tick price is greater than or equal to the ask tick price
+     - notice kind 0; nothing stored; no event
    * - coalesce
      - not rejected, and the slot is pending
      - the bank word is overwritten with this entry and a new version; the
@@ -174,6 +178,15 @@ gets exactly one outcome:
 
 Every entry charges its session's current bucket by one, whatever its
 outcome.
+
+Prices and quantities are unsigned. A quote with a zero quantity on either
+side is one-sided and is never crossed, whatever its prices. A crossed entry
+stores nothing: the bank word, pending bit and queue word of its slot stay as
+they were, so a pending older version of the series still leaves, and the
+session's version count does not advance. A throttle reject takes precedence,
+so an entry over its window gets notice kind 1 whether or not it is crossed.
+A crossed-quote reject raises no event pulse and no counter moves, so
+``COUNT_*`` and ``event_reject_throttle`` count throttle rejects alone.
 
 The version of a stored entry is its session's count of accepted entries
 (coalesced ones included) after this entry, as a 16-bit number that wraps.
@@ -270,7 +283,8 @@ delay from the event to the notice is not fixed.
    * - Bits
      - Field
    * - ``[1:0]``
-     - kind: 1 throttle reject, 2 class-queue-full reject, 3 shed
+     - kind: 0 crossed-quote reject (release 1.2 on), 1 throttle reject,
+       2 class-queue-full reject, 3 shed
    * - ``[3:2]``
      - class (the entry's for a reject, the queue word's for a shed)
    * - ``[13:4]``
@@ -576,6 +590,17 @@ Where requests meet
        entry is lost.
    * - A reject and a shed due in one cycle
      - They take the notice port in turn; both are notified.
+   * - A crossed entry and the pop or shed of its slot in one cycle
+     - The pop or shed reads the word written before and clears the pending
+       bit, as without the entry. The crossed entry writes nothing, so no
+       write waits in the write buffer and the slot is not queued again.
+   * - A crossed entry while a reject notice waits
+     - It is held in the slot store like any entry until the waiting notice
+       has taken the port, then gets its own kind-0 notice. Notices of one
+       port keep entry order.
+   * - A crossed entry for a bank whose write buffer is full
+     - It does not wait for the bank, since it writes nothing, and passes
+       at once unless a reject notice waits.
    * - A register access and a counter event
      - A write replaces the count and that cycle's event is lost; a read
        returns the count of some cycle during the access.
@@ -666,3 +691,26 @@ The dispatch port runs on credits. After reset the slice holds no credit; the
 merger grants its buffer depth by pulses on ``disp_credit`` and returns one
 credit for each word that it takes from the slice's buffer. A slice pops for
 dispatch only while it holds a credit.
+
+Releases
+--------
+
+Every build of a release has the same function, so the 1 GHz grade stays a
+drop-in for the base outline. The crossed-quote reject (engineering change 1)
+is the only change of function between releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Builds
+     - Crossed-quote reject
+   * - 1.0
+     - base and late outline at 850 MHz
+     - no: notice kinds 1 to 3 only, a crossed entry is admitted
+   * - 1.1
+     - 1.0, and the 1 GHz grade of the base outline
+     - no
+   * - 1.2
+     - the three builds of 1.1, each changed by an ECO
+     - yes: notice kind 0
