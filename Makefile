@@ -40,6 +40,17 @@ views:
 	$(MAKE) top-views TOP_OUTLINE=1ghz
 	$(MAKE) pin-table
 
+# Engineering change 1: the released RTL and bench with the change's patches, in a copy
+ECO1_SRC := build/eco1/src
+ECO1_PATCHES := $(wildcard eco/change1_*.patch)
+
+.PHONY: eco1-sources
+eco1-sources:
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	@echo "eco1-sources: $(ECO1_SRC) from rtl/ and tb/ with $(ECO1_PATCHES)"
+
 # Sign-off groups that need only the sources
 lock-bench:
 	signoff run signoff/mqa_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/mqa_slice.bench

@@ -1,0 +1,69 @@
+# Slice partition sign-off, 1 GHz grade of the base outline, engineering change 1
+include = "signoff/mqa_slice_1ghz_eco1.limits.toml"
+design = "designs/mqa_slice_1ghz_eco1.json"
+
+# The grade's layout after its post-route ECO
+[files]
+synth = "build/flow_slice/eco1/synth_1ghz/mqa_slice.v"
+def = "build/flow_slice/orfs/results/asap7/mqa_slice/1ghz_eco1/6_final.def"
+gds = "build/flow_slice/orfs/results/asap7/mqa_slice/1ghz_eco1/6_final.gds"
+
+# The bench's workload at the grade's period
+[power]
+workload = "test=workload +period_ns=1.0"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mqa_slice_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mqa_slice_1ghz_shift.sdc"]
+
+# Slice port budgets at 1 GHz, derived in the slice budget document
+[[timing.port]]
+name = "entry_ready"
+modes = ["func"]
+output_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.015, 0.500]
+output_ns = [0.0, 0.500]
+
+# Scan ports come from the tester's pins through the top, with no register of the top's before them
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# Ring macro of the top, needed by the top's bench in which the slice is tested
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest slice configuration word, LIMIT, has 20 bits; the configuration bus is the 32-bit register word"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; functional mode holds both scan controls low"
