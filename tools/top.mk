@@ -131,6 +131,13 @@ top-finish:
 
 top-layout: top-cts top-grt top-route top-finish
 
+# GDS merge alone, into a variant that holds a routed top, with a given slice layout
+.PHONY: top-eco1-merge
+top-eco1-merge:
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO1_VARIANT) SLICE_GDS=$(TOP_ECO1_SLICE_GDS) do-gds \
+	  > $(TOP_BUILD)/logs/asap7/cordoba_mqa/$(TOP_ECO1_VARIANT)/6_eco1_merge.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/asap7/cordoba_mqa/$(TOP_ECO1_VARIANT)/6_eco1_merge.log; exit 1; }
+
 # Abstract, timing views and mode constraints of the routed top, one session a view
 # With several corners loaded in one session, a model takes the slow clock to output at every corner.
 TOP_VIEWS := $(TOP_BUILD)/views_$(TOP_OUTLINE)
