@@ -11,6 +11,7 @@ include tools/top.mk
 include tools/eco.mk
 include tools/checks.mk
 include tools/grade.mk
+include tools/eco1.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
@@ -45,10 +46,12 @@ ECO1_SRC := build/eco1/src
 ECO1_PATCHES := $(wildcard eco/change1_*.patch)
 
 .PHONY: eco1-sources
+# The copy is built apart and then synchronized by content, so files that did not change keep their dates and
+# runs that read the copy meanwhile see whole files.
 eco1-sources:
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	rm -rf $(ECO1_SRC).$$$$ && mkdir -p $(ECO1_SRC).$$$$ $(ECO1_SRC) && cp -r rtl tb $(ECO1_SRC).$$$$/ && \
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC).$$$$ -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
+	rsync -a --checksum --delete $(ECO1_SRC).$$$$/ $(ECO1_SRC)/ && rm -rf $(ECO1_SRC).$$$$
 	@echo "eco1-sources: $(ECO1_SRC) from rtl/ and tb/ with $(ECO1_PATCHES)"
 
 # Sign-off groups that need only the sources

@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began
-(R1 to R9), and again once the interface specification had been written
-(S1 to S6). Every row is a fault shown with a concrete case. The plan was
+(R1 to R9), again once the interface specification had been written
+(S1 to S6), and a third time when engineering change 1, the crossed-quote
+reject, was added to the plan (E1 to E3). Every row is a fault shown with a concrete case. The plan was
 fixed in each case and no requirement was eased. A test marked planned does
 not exist yet.
 
@@ -157,3 +158,38 @@ not exist yet.
        queueing, shedding and the class field at egress. The class of a
        replacement is ignored.
      - ``test=coalesce``, ``test=queue``, ``model/mqa_slot_pipeline.m``
+   * - E1
+     - Every run builds its entries in one generator. With crossed entries
+       drawn there at 5%, about 75 of the 1,500 series of the single-port
+       run get a kind-0 notice and never leave, so that run falls to about
+       0.95 updates a cycle against its bar of 0.99, and the latency probe
+       fails on any seed that draws the probe as crossed.
+     - medium
+     - Crossed entries are drawn in the workload's traffic only. Each
+       directed case of the change has a run of its own, and the
+       outcome-checking runs offer no crossed entry, so their bars stand as
+       released.
+     - the run list of the changed bench in :doc:`verification`
+   * - E2
+     - Port 0 sends session 1, handle 5, bid equal to ask at 1,000, both
+       quantities 10. The changed 850 MHz builds send a kind-0 notice and
+       store nothing, while a grade left as released accepts the entry and
+       sends an egress word nine cycles later, although its notes call it a
+       drop-in. A bench written from a specification that lists only kinds
+       1 to 3 flags every crossed notice.
+     - medium
+     - The change is made on all three released layouts, the 1 GHz grade
+       included. The specification describes the change, its rows for
+       requests that meet, and the releases that have it.
+     - ``signoff/mqa_slice_1ghz_eco1.toml`` and
+       ``signoff/cordoba_mqa_1ghz_eco1.toml`` with the changed bench
+   * - E3
+     - Every scan flop drives its chain from an inverting output, so a
+       chain's polarity is the parity of its length. The new flop joins one
+       chain of each slice, so four chains at the top grow by one flop and
+       flip polarity, and a tester program written for release 1.0 fails
+       every compare on them.
+     - medium
+     - The scan shift simulation runs on each changed layout, and the new
+       lengths and polarity are given to chip test in :doc:`integration`.
+     - ``make eco1-checks`` on each outline

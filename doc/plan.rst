@@ -760,6 +760,64 @@ from that workload run on the final netlist, with clock gating active, and
 is not estimated here. Cells are LVT by default, and SLVT is used only where timing
 needs it, for at most 32% of the cells, because of the card's leakage budget.
 
+Engineering change 1: crossed-quote reject
+------------------------------------------
+
+After releases 1.0 and 1.1 the exchange's rules added a crossed-quote check
+at the gateway. The check is made as an ECO on the three released layouts
+(the base and late-change outlines at 850 MHz and the 1 GHz grade of the
+base outline), not as a new implementation, so that every build keeps one
+function and the grade stays a drop-in for the base outline. Release 1.2
+carries it. The function is specified in :doc:`interface` (Admission).
+
+Logic
+^^^^^
+
+The throttle compares the prices of the entry that it takes, in parallel
+with the window compare, and registers the result beside its reject flop.
+The reject flop takes the window reject or a crossed entry, and a new flop,
+``out_crossed``, holds a crossed entry that no window reject covers. The
+slot store then treats a crossed entry as a throttle reject (nothing
+stored, a reject notice, the same stall rules), sets notice kind 0 when the
+new flop is high, and leaves the throttle event low.
+
+At gate level the change is the compare cone of ``mqa_cross_check`` (a
+32-bit magnitude compare, two 24-bit OR reductions and the two gates with
+the window reject), one scan flop, and one AND gate in front of each of the
+held reject kind's bit 0 (``u_notice.reject_data[0]``) and the throttle
+event flop. Synthesis of the new module alone gives 98 cells, so the change
+adds 101. The RTL and bench changes are the patches in ``eco/``, which
+``make eco1-sources`` applies to a copy of ``rtl/`` and ``tb/``. The
+released configurations keep the released sources.
+
+Layout
+^^^^^^
+
+The ECO (``make slice-eco1``) starts from the released routed slice of each
+outline, rebuilt by make with the released scripts, and runs two stages:
+
+#. ``flow/eco1_change.tcl`` takes the filler cells out, adds the cone, the
+   flop and the two gates, connects them by query, places each new cell at
+   the centre of the pins it connects to, and legalizes the new cells alone
+   with every start cell locked. The new flop takes the reject flop's gated
+   clock and scan enable and follows it in its scan chain. Only the nets
+   whose pins changed are routed again, incrementally, and the rows are
+   filled again.
+#. The post-route timing ECO stage (``flow/eco.tcl``) then runs at the
+   outline's period, followed by the final report and the GDS merge.
+
+The top's netlist and layout stay as released. ``make top-eco1`` takes the
+released routed top and merges it again with the changed slice's layout,
+and the top is timed and signed off again on the changed slice's views.
+
+Scan
+^^^^
+
+The new flop lengthens one chain of each slice by one flop, so four chains
+at the top grow by one, and since every scan flop drives its chain from an
+inverting output, those four chains change output polarity. The lengths and
+polarity of the changed builds are given in :doc:`integration`.
+
 Verification
 ------------
 

@@ -12,6 +12,34 @@ gds = "build/flow_slice/orfs/results/asap7/mqa_slice/1ghz_eco1/6_final.gds"
 [power]
 workload = "test=workload +period_ns=1.0"
 
+# The released routed slice of the same outline is the start of the change
+[frozen]
+start = "build/flow_slice/orfs/results/asap7/mqa_slice/1ghz_eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_throttle.out_crossed$_DFF_P_"]
+reason = "the crossed flop is the change's one new sink of the throttle's gated clock; filler cells, which the ECO takes out and places again, are not counted by the placement item"
+
+# Bounds of the change, derived in the run record from the gate-level change
+[[goal]]
+figure = "cells_added"
+max = 119
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 330
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mqa_slice_1ghz.sdc"]
