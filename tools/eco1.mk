@@ -73,7 +73,8 @@ slice-eco1-change:
 	cp $(addprefix $(SLICE_RESULTS_BASE)/$(ECO1_START_VARIANT)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc) $(ECO1_CHANGE_RESULTS)/
 	set -o pipefail; \
 	ECO_IN=$(SLICE_RESULTS_BASE)/$(ECO1_START_VARIANT)/6_final.odb ECO_CONE=$(abspath $(ECO1_CONE)) \
-	ECO_OUT=$(ECO1_CHANGE_RESULTS) ECO_THREADS=$(ECO1_THREADS) \
+	ECO_OUT=$(ECO1_CHANGE_RESULTS) ECO_THREADS=$(ECO1_THREADS) ECO_SDC=$(abspath $(SLICE_FLOW_SDC)) \
+	ECO_SLOW_LIBS="$(call slice_corner_libs,SS)" ECO_RCX=$(ASAP7_DIR)/rcx_patterns.rules \
 	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_OUTLINE)_eco1_change NUM_CORES=$(ECO1_THREADS) run \
 	  RUN_SCRIPT=$(abspath flow/eco1_change.tcl) RUN_LOG_NAME_STEM=6_0_eco1 | grep --line-buffered -E "^eco1:|ERROR|^Error"
 	cat $(ECO1_CHANGE_RESULTS)/eco1_report.txt
