@@ -287,65 +287,173 @@ foreach name $added_cells {
 }
 global_connect
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalize the new cells with every other cell locked
+proc legalize_new {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new
 
-# Remove the wires of every net whose pins changed or moved
+# Route again every net whose pins changed or moved since a snapshot, and close the incremental global route
 set touched {}
 set touched_clocks 0
-foreach net [signal_nets] {
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    lappend touched $name
-    if {[$net getSigType] eq "CLOCK"} {
-      incr touched_clocks
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-note "[llength $touched] nets to route again, $touched_clocks of them clock nets"
-
-# Route the touched nets
-global_route -end_incremental
-set route_args [list -output_drc $out_dir/eco1_route_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  # A pin without an access point can stop the router on nets that were not touched. Their wires go too, and
-  # the route runs again.
-  note "detailed route stopped: $message"
-  set stuck {}
-  foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [regexp {^(.+)[/:]([^/:]+)$} $word -> inst_name pin_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-        set net [[$inst findITerm $pin_name] getNet]
+proc route_changed {snapshot} {
+  set changed {}
+  foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [net_pins $net]} {
+      lappend changed $name
+      if {$name ni $::touched} {
+        lappend ::touched $name
+        if {[$net getSigType] eq "CLOCK"} {
+          incr ::touched_clocks
+        }
       }
-    }
-    if {$net ne "NULL" && [$net getName] ni $stuck} {
-      lappend stuck [$net getName]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
   }
-  if {[llength $stuck] == 0} {
-    error "detailed route stopped and named no net: $message"
+  note "[llength $changed] nets to route again"
+  global_route -end_incremental
+  set route_args [list -output_drc $::out_dir/eco1_route_drc.rpt -verbose 1]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    # A pin without an access point can stop the router on nets that were not touched. Their wires go too, and
+    # the route runs again.
+    note "detailed route stopped: $message"
+    set stuck {}
+    foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
+      set net [$::block findNet $word]
+      if {$net eq "NULL" && [regexp {^(.+)[/:]([^/:]+)$} $word -> inst_name pin_name]} {
+        set inst [$::block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+          set net [[$inst findITerm $pin_name] getNet]
+        }
+      }
+      if {$net ne "NULL" && [$net getName] ni $stuck} {
+        lappend stuck [$net getName]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    if {[llength $stuck] == 0} {
+      error "detailed route stopped and named no net: $message"
+    }
+    note "routing again with the wires of [llength $stuck] more nets removed: $stuck"
+    foreach name $stuck {
+      if {$name ni $::touched} {
+        lappend ::touched $name
+      }
+    }
+    detailed_route {*}$route_args
   }
-  note "routing again with the wires of [llength $stuck] more nets removed: $stuck"
-  lappend touched {*}$stuck
-  detailed_route {*}$route_args
+}
+route_changed $pins_before
+
+# Time the slow corner on the extracted wires
+# The slice's constraints set no transition limit, so the limit is the library's.
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+proc extract_wires {} {
+  extract_parasitics -ext_model_file $::env(ECO_RCX)
+  write_spef $::out_dir/eco1_extracted.spef
+  read_spef $::out_dir/eco1_extracted.spef
+}
+extract_wires
+
+# Find the entry bits whose slew the cone's load and wire take near the limit
+# Many entry bits come from the weakest inverter, which drove a short net before the change. The check holds the
+# slew a tenth under the library's limit of 320 ps, since the router's own timer and sign-off differ by a few
+# picoseconds.
+set slew_limit 288
+set_max_transition $slew_limit [current_design]
+proc slow_entry_nets {} {
+  report_check_types -max_slew -violators > $::out_dir/eco1_slew.rpt
+  set report [open $::out_dir/eco1_slew.rpt]
+  set over {}
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^(\S+)/(\w+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+\s+\(VIOLATED\)} $line -> inst_name pin_name slew]} {
+      set iterm [[$::block findInst $inst_name] findITerm $pin_name]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] ni $over} {
+        lappend over [$net getName]
+      }
+    }
+  }
+  close $report
+  set slow {}
+  dict for {name net} $::cone_nets {
+    if {[regexp {^entry\[} $name] && [$net getName] in $over} {
+      lappend slow $net
+    }
+  }
+  return $slow
+}
+
+# Buffer the cone's pins of each such bit, next to the bit's driver
+# The driver then sees one buffer input beside it, as it saw a short net before the change.
+set slew_buffers 0
+set slow [slow_entry_nets]
+note "[llength $slow] entry bits over $slew_limit ps of slew after the first route"
+if {[llength $slow] > 0} {
+  set snapshot {}
+  foreach net [signal_nets] {
+    dict set snapshot [$net getName] [net_pins $net]
+  }
+  global_route -start_incremental
+  foreach net $slow {
+    set loads {}
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {$inst_name in $added_cells} {
+        lappend loads [get_pins "$inst_name/[[$iterm getMTerm] getName]"]
+      }
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -buffer_name eco1_slew_buffer_$slew_buffers \
+      -net_name eco1_slew_net_$slew_buffers
+    # The command may number the names that it is given, so the buffer is found as the loads' new driver.
+    set load_net [[[$block findInst [get_full_name [get_cells -of_objects [lindex $loads 0]]]] findITerm \
+      [get_property [lindex $loads 0] lib_pin_name]] getNet]
+    set buffer "NULL"
+    foreach iterm [$load_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+      error "no buffer found in front of the cone's pins of [$net getName]"
+    }
+    lappend added_cells [$buffer getName]
+    lappend added_nets [$load_net getName]
+    $buffer setLocation {*}[cell_centre $driver]
+    $buffer setPlacementStatus PLACED
+    note "buffered [llength $loads] cone pins of [$net getName] beside [$driver getName]"
+    incr slew_buffers
+  }
+  global_connect
+  legalize_new
+  route_changed $snapshot
+  extract_wires
+  set slow [slow_entry_nets]
+  note "[llength $slow] entry bits over $slew_limit ps of slew after buffering"
 }
 
 # Fill the rows again
@@ -391,6 +499,7 @@ foreach key [lsort [dict keys $masters]] {
   puts $report [format "  %-28s %d" $key [dict get $masters $key]]
 }
 puts $report "Nets added          [llength $added_nets]"
+puts $report "Slew buffers        $slew_buffers, entry bits still over $slew_limit ps: [llength $slow]"
 puts $report "Start cells moved   $moved"
 puts $report "Start cells removed $removed (filler cells removed ahead of the edit and placed again: $fillers_removed)"
 puts $report "Nets routed again   [llength $touched], $touched_clocks of them clock nets"
@@ -416,10 +525,10 @@ close $report
 note "wrote $out_dir/eco1_report.txt"
 
 # Keep a failed layout apart from the flow's files
-if {$route_violations > 0 || !$routed || $antenna_violations > 0 || $moved > 0 || $removed > 0} {
+if {$route_violations > 0 || !$routed || $antenna_violations > 0 || $moved > 0 || $removed > 0 || [llength $slow] > 0} {
   write_db $out_dir/6_final-failed.odb
   error "change failed: $route_violations router and $antenna_violations antenna violations, fully routed $routed,\
-    $moved start cells moved, $removed removed"
+    $moved start cells moved, $removed removed, [llength $slow] entry bits over the slew margin"
 }
 write_db $out_dir/6_final.odb
 note "wrote $out_dir/6_final.odb"

@@ -12,6 +12,33 @@ synth = "build/flow_top/synth_$outline/cordoba_mqa.v"
 def = "build/flow_top/results/asap7/cordoba_mqa/${outline}_eco1/6_final.def"
 gds = "build/flow_top/results/asap7/cordoba_mqa/${outline}_eco1/6_final.gds"
 
+# The released routed top of the same outline: the change keeps its netlist, layout and wires
+[frozen]
+start = "build/flow_top/results/asap7/cordoba_mqa/$outline/6_final.def"
+keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+
+# Bounds of the change at the top, derived in the run record: nothing of the top's own layout changes
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cordoba_mqa.sdc"]
