@@ -110,6 +110,9 @@ top-eco1:
 	$(MAKE) --no-print-directory -f tools/top.mk TOP_OUTLINE=$(TOP_OUTLINE) TOP_SLICE_VIEWS=$(SLICE_BUILD)/views_$(TOP_OUTLINE)_eco1 \
 	  top-eco1-merge TOP_ECO1_VARIANT=$(TOP_OUTLINE)_eco1 TOP_ECO1_SLICE_GDS=$(abspath $(TOP_ECO1_SLICE)/6_final.gds)
 	test -s $(TOP_ECO1_RESULTS)/6_final.gds
+	cmp $(TOP_ECO1_FROM)/6_final.def $(TOP_ECO1_RESULTS)/6_final.def
+	cmp $(TOP_ECO1_FROM)/6_final.v $(TOP_ECO1_RESULTS)/6_final.v
+	@echo "top: the $(TOP_OUTLINE) outline's DEF and netlist equal the released ones"
 
 top-eco1-views:
 	$(MAKE) --no-print-directory top-views TOP_OUTLINE=$(TOP_OUTLINE) $(TOP_ECO1_SETTINGS)
@@ -134,5 +137,13 @@ eco1-checks:
 eco1-four-state-reset:
 	$(MAKE) eco1-sources
 	python3 scripts/four_state_reset.py --design designs/cordoba_mqa_eco1.json --out $(ECO1_CHECK_BUILD)/four_state_reset
+
+# Pin rule of the changed builds: the same pins as the released base and late outlines
+.PHONY: eco1-pin-table
+eco1-pin-table:
+	python3 scripts/pin_table.py $(TOP_BUILD)/views_base_eco1/cordoba_mqa.lef $(TOP_BUILD)/views_late_eco1/cordoba_mqa.lef \
+	  --same $(TOP_BUILD)/views_1ghz_eco1/cordoba_mqa.lef --same $(TOP_BUILD)/views_base/cordoba_mqa.lef \
+	  > $(TOP_BUILD)/pin_table_eco1.rst
+	grep "^pin table:" $(TOP_BUILD)/pin_table_eco1.rst
 
 .DEFAULT_GOAL := $(ECO1_SAVED_GOAL)
