@@ -979,6 +979,83 @@ ECO (``make signoff`` or ``make views``). The constraints of its modes are
 and its slice budgets are derived in the slice budget document. The late-change
 outline has no 1 GHz grade.
 
+Engineering change 1 (release 1.2)
+----------------------------------
+
+Release 1.2 adds the crossed-quote reject (notice kind 0, see the
+specification's Admission section) to all three released builds by an ECO:
+the base and late-change outlines at 850 MHz and the 1 GHz grade. You take
+the new slice views and the new GDS of each build, and keep everything else.
+The grade stays a drop-in for the base outline.
+
+What changes at the chip:
+
+* the function: a crossed entry gets a notice of kind 0 and stores nothing,
+  and ``event_reject_throttle`` and ``COUNT_*`` count throttle rejects
+  alone;
+* the slice's timing views and layout, and through them the block's GDS and
+  Liberty (``build/flow_slice/views_*_eco1`` and
+  ``build/flow_top/views_*_eco1``);
+* four scan chains, as in the table below;
+* power, by less than 0.1% (below).
+
+What stays as released: the die, every pin on the same layer and at the same
+place (the abstracts of the changed builds equal the released ones, and
+``make eco1-pin-table`` holds them to the base outline's pins), the routing
+layers, the 46 reserved M7 groups, the bumps and supply points, the resets,
+the clocks and the top's own netlist and layout, which the change leaves as
+released.
+
+The new flop follows the throttle's reject flop in chain 2 of each slice,
+so chains 2, 6, 10 and 14 grow by one flop and change output polarity. The
+lengths and polarity come from the shift simulation through every chain of
+each changed build (``make eco1-checks``) and are the same in all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Releases 1.0 and 1.1
+     - Release 1.2
+   * - 0, 4, 8, 12
+     - 1,512 flops, true
+     - 1,512 flops, true
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - 1,513 flops, complement
+     - 1,513 flops, complement
+   * - 2, 6, 10, 14
+     - 1,513 flops, complement
+     - 1,514 flops, true
+   * - 16 to 19
+     - as in `Scan`_
+     - as in `Scan`_
+
+The figures of the changed builds, from the sign-off runs of run 028:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base outline
+     - Late-change outline
+     - 1 GHz grade
+   * - Cells added to each slice
+     - 101
+     - 101
+     - 105 (four slew buffers)
+   * - Slice power of the workload (TT), released in brackets
+     - 51.08 mW (51.06)
+     - 50.78 mW (50.75)
+     - 56.35 mW (56.31)
+   * - Slice setup and hold at sign-off
+     - +48.3 and +10.7 ps
+     - +58.5 and +4.3 ps
+     - +54.8 and +8.5 ps
+   * - Flat setup and hold (``make top-eco1-flat``)
+     - +18.8 and +9.5 ps
+     - +38.3 and +13.3 ps
+     - +37.5 and +8.8 ps
+
 Refreshing the figures
 ----------------------
 

@@ -26,13 +26,45 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF " "$log" || true
 }
 
-# Sign-off groups that need only the sources, coverage from RTL freeze on
-step slice_bench signoff run signoff/mqa_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_slice_bench
-step top_bench signoff run signoff/cordoba_mqa.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_bench
-step slice_1ghz_bench signoff run signoff/mqa_slice_1ghz.toml --only lock,design,bench,mutants,coverage \
-  --out build/ci/signoff_slice_1ghz_bench
-step top_1ghz_bench signoff run signoff/cordoba_mqa_1ghz.toml --only lock,design,bench,mutants,coverage \
-  --out build/ci/signoff_top_1ghz_bench
+# Start a step in the background, and collect the started steps in start order
+started=()
+step_background() {
+  local name=$1
+  shift
+  started+=("$name")
+  ( step "$name" "$@" > build/ci/$name.step 2>&1; echo $? > build/ci/$name.status ) &
+}
+collect() {
+  wait
+  local name
+  for name in "${started[@]}"; do
+    cat build/ci/$name.step
+    if [ "$(cat build/ci/$name.status)" -eq 0 ] && grep -q "^=== $name: PASS" build/ci/$name.step; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+  started=()
+}
+
+# Sign-off groups that need only the sources, coverage from RTL freeze on, four at a time
+# The step function counts a step's result itself, so a step run in the background is counted by collect alone.
+step eco1_sources make eco1-sources
+bench_step() {
+  step_background "$1" signoff run "signoff/$2.toml" --only lock,design,bench,mutants,coverage --out "build/ci/signoff_$1"
+}
+bench_step slice_bench mqa_slice
+bench_step top_bench cordoba_mqa
+bench_step slice_1ghz_bench mqa_slice_1ghz
+bench_step top_1ghz_bench cordoba_mqa_1ghz
+collect
+bench_step slice_eco1_bench mqa_slice_eco1
+bench_step top_eco1_bench cordoba_mqa_eco1
+bench_step slice_1ghz_eco1_bench mqa_slice_1ghz_eco1
+bench_step top_1ghz_eco1_bench cordoba_mqa_1ghz_eco1
+collect
 
 # Bench at more seeds and from random start states
 step bench_seeds make bench-seeds
@@ -57,6 +89,13 @@ step slice_1ghz_views make slice-views SLICE_VIEW_STAGE=3_place SLICE_OUTLINE=1g
 step top_1ghz_synth make top-synth TOP_OUTLINE=1ghz
 step top_1ghz_early signoff run signoff/cordoba_mqa_1ghz.toml --early build/flow_top/synth_1ghz/cordoba_mqa.v \
   --out build/ci/signoff_top_1ghz_early
+
+# Engineering change 1: synthesis of the patched slice, and constraints of both levels on the synthesized netlists
+step slice_eco1_synth make eco1-slice-synth
+step slice_eco1_early signoff run signoff/mqa_slice_eco1.toml --early build/flow_slice/eco1/synth/mqa_slice.v \
+  --out build/ci/signoff_slice_eco1_early
+step top_eco1_early signoff run signoff/cordoba_mqa_eco1.toml --early build/flow_top/synth_base/cordoba_mqa.v \
+  --out build/ci/signoff_top_eco1_early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
