@@ -15,13 +15,15 @@ include tools/eco1.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: help ci lock-bench early floorplan-check model signoff views ir-total checks-bad
+.PHONY: help ci lock-bench early floorplan-check model signoff signoff-released views ir-total eco1-ir-total eco1-floorplan-check checks-bad
 
 help:
 	@echo "make ci          the checks of every landing (README, Testing)"
 	@echo "make model       the Murphi models of the messages and the slot-store pipeline"
 	@echo "make signoff     every level from a clean checkout, then the sign-off command and the own checks"
+	@echo "make signoff-released  the sign-off runs and own checks of the released builds, after make signoff"
 	@echo "make views       the hand-off views of both levels in both outlines and the 1 GHz grade, once routed"
+	@echo "make eco1-views  the hand-off views of the three builds with engineering change 1, once changed"
 
 # Checks of every landing
 ci:
@@ -30,6 +32,10 @@ ci:
 # Every level rebuilt, then the sign-off command and the own checks
 signoff:
 	bash scripts/signoff_steps.sh
+
+# Sign-off runs and own checks of the released builds, on the layouts that make signoff rebuilt
+signoff-released:
+	bash scripts/signoff_released.sh
 
 # Hand-off views of both levels in both outlines and the 1 GHz grade
 views:
@@ -53,6 +59,13 @@ eco1-sources:
 	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC).$$$$ -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
 	rsync -a --checksum --delete $(ECO1_SRC).$$$$/ $(ECO1_SRC)/ && rm -rf $(ECO1_SRC).$$$$
 	@echo "eco1-sources: $(ECO1_SRC) from rtl/ and tb/ with $(ECO1_PATCHES)"
+
+# Hand-off views of the three changed builds, once changed
+.PHONY: eco1-views
+eco1-views:
+	for outline in base late 1ghz; do $(MAKE) slice-eco1-views SLICE_OUTLINE=$$outline || exit 1; done
+	for outline in base late 1ghz; do $(MAKE) top-eco1-views TOP_OUTLINE=$$outline || exit 1; done
+	$(MAKE) eco1-pin-table
 
 # Sign-off groups that need only the sources
 lock-bench:
@@ -81,6 +94,19 @@ ir-total:
 	  --top-grid build/signoff/cordoba_mqa_late/ir
 	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_1ghz/report.json --top build/signoff/cordoba_mqa_1ghz/report.json \
 	  --top-grid build/signoff/cordoba_mqa_1ghz/ir
+
+# Sums of the levels' own figures in the changed builds
+eco1-ir-total:
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_eco1_base/report.json \
+	  --top build/signoff/cordoba_mqa_eco1_base/report.json --top-grid build/signoff/cordoba_mqa_eco1_base/ir
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_eco1_late/report.json \
+	  --top build/signoff/cordoba_mqa_eco1_late/report.json --top-grid build/signoff/cordoba_mqa_eco1_late/ir
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_1ghz_eco1/report.json \
+	  --top build/signoff/cordoba_mqa_1ghz_eco1/report.json --top-grid build/signoff/cordoba_mqa_1ghz_eco1/ir
+
+# Floorplan targets of a changed slice
+eco1-floorplan-check:
+	openroad -python scripts/check_floorplan.py $(SLICE_RESULTS)_eco1/6_final.def $(SLICE_CONFIG)
 
 # Own checks on their bad inputs
 checks-bad: project-checks-bad top-check-bad top-views-bad liberty-flat-bad pin-table-bad flat-budgets-bad late-eq-bad bench-seeds-bad grade-paths-bad

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Full rebuild and sign-off
+# Full rebuild and sign-off of the changed builds
 
 cd "$(dirname "$0")/.."
 mkdir -p build/release
@@ -35,8 +35,6 @@ slice_outline() {
   fi
   step slice${suffix}_layout make slice-layout SLICE_OUTLINE=$outline
   step slice${suffix}_views make slice-views SLICE_OUTLINE=$outline
-  step slice${suffix}_signoff signoff run signoff/mqa_slice.toml -D outline=$outline -j 6 \
-    --out build/signoff/mqa_slice_$outline
 }
 
 # Top of one outline to GDS on the routed slice's views, flat timing, views and sign-off
@@ -49,8 +47,6 @@ top_outline() {
   step flat_timing$suffix make flat-timing FLAT_MODES="func shift" TOP_OUTLINE=$outline
   step flat_budgets$suffix make flat-budgets TOP_OUTLINE=$outline
   step top${suffix}_views make top-views TOP_OUTLINE=$outline
-  step top${suffix}_signoff signoff run signoff/cordoba_mqa.toml -D outline=$outline -j 6 \
-    --out build/signoff/cordoba_mqa_$outline
 }
 
 # Slice of the 1 GHz grade, from its own netlist through the post-route ECO
@@ -60,7 +56,6 @@ slice_grade() {
   step slice_1ghz_layout make slice-layout SLICE_OUTLINE=1ghz
   step slice_1ghz_eco make slice-eco SLICE_OUTLINE=1ghz
   step slice_1ghz_views make slice-views SLICE_OUTLINE=1ghz
-  step slice_1ghz_signoff signoff run signoff/mqa_slice_1ghz.toml -j 6 --out build/signoff/mqa_slice_1ghz
 }
 
 # Top of the 1 GHz grade on the grade's slice, through the post-route ECO
@@ -73,7 +68,31 @@ top_grade() {
   step flat_timing_1ghz make flat-timing FLAT_MODES="func shift" TOP_OUTLINE=1ghz
   step flat_budgets_1ghz make flat-budgets TOP_OUTLINE=1ghz
   step top_1ghz_views make top-views TOP_OUTLINE=1ghz
-  step top_1ghz_signoff signoff run signoff/cordoba_mqa_1ghz.toml -j 6 --out build/signoff/cordoba_mqa_1ghz
+}
+
+# Engineering change 1 on the released slice of one outline, its views and its sign-off
+slice_eco1() {
+  local outline=$1
+  local run=(signoff/mqa_slice_eco1.toml -D outline=$outline --out build/signoff/mqa_slice_eco1_$outline)
+  if [ "$outline" = 1ghz ]; then
+    run=(signoff/mqa_slice_1ghz_eco1.toml --out build/signoff/mqa_slice_1ghz_eco1)
+  fi
+  step slice_${outline}_eco1 make slice-eco1-change slice-eco1-timing SLICE_OUTLINE=$outline
+  step slice_${outline}_eco1_views make slice-eco1-views SLICE_OUTLINE=$outline
+  step slice_${outline}_eco1_signoff signoff run "${run[@]}" -j 6
+}
+
+# The released top of one outline on the changed slice, flat timing, views and sign-off
+top_eco1() {
+  local outline=$1
+  local run=(signoff/cordoba_mqa_eco1.toml -D outline=$outline --out build/signoff/cordoba_mqa_eco1_$outline)
+  if [ "$outline" = 1ghz ]; then
+    run=(signoff/cordoba_mqa_1ghz_eco1.toml --out build/signoff/cordoba_mqa_1ghz_eco1)
+  fi
+  step top_${outline}_eco1 make top-eco1 TOP_OUTLINE=$outline
+  step top_${outline}_eco1_flat make top-eco1-flat TOP_OUTLINE=$outline
+  step top_${outline}_eco1_views make top-eco1-views TOP_OUTLINE=$outline
+  step top_${outline}_eco1_signoff signoff run "${run[@]}" -j 6
 }
 
 # Both outlines and the grade side by side, each level after the one below it
@@ -89,13 +108,25 @@ top_grade >> build/release/outline_1ghz.out 2>&1 &
 wait
 cat build/release/outline_base.out build/release/outline_late.out build/release/outline_1ghz.out
 
-# Own checks on the routed layouts of both outlines and the grade
-step pin_table make pin-table
-step own_checks make project-checks
-step own_checks_late make project-checks CHECK_OUTLINE=late
-step own_checks_1ghz make project-checks CHECK_OUTLINE=1ghz
-step late_eq make late-eq
-step ir_total make ir-total
+# Engineering change 1 on the three released builds, side by side, after the patched sources and the syntheses
+# that they share
+step eco1_sources make eco1-sources
+step eco1_synth make eco1-slice-synth eco1-cone
+step eco1_synth_1ghz make eco1-slice-synth SLICE_OUTLINE=1ghz
+for outline in base late 1ghz; do
+  { slice_eco1 $outline; top_eco1 $outline; } > build/release/eco1_$outline.out 2>&1 &
+done
+wait
+cat build/release/eco1_base.out build/release/eco1_late.out build/release/eco1_1ghz.out
+
+# Own checks of the changed builds
+step eco1_pin_table make eco1-pin-table
+step eco1_four_state_reset make eco1-four-state-reset
+for outline in base late 1ghz; do
+  step eco1_checks_$outline make eco1-checks CHECK_OUTLINE=$outline
+  step eco1_floorplan_$outline make eco1-floorplan-check SLICE_OUTLINE=$outline
+done
+step eco1_ir_total make eco1-ir-total
 
 failures=$(awk '$2 == "FAIL" { print $1 }' "$results" | tr '\n' ' ')
 passed=$(grep -c " PASS$" "$results")
