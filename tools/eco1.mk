@@ -146,4 +146,15 @@ eco1-pin-table:
 	  > $(TOP_BUILD)/pin_table_eco1.rst
 	grep "^pin table:" $(TOP_BUILD)/pin_table_eco1.rst
 
+# The bench of the change at several seeds and from random start states: the released runs and the change's own
+ECO1_BENCH_TESTS = $(shell grep -o '"+test=[a-z_]*' designs/cordoba_mqa_eco1.json signoff/cordoba_mqa_eco1.toml | cut -d= -f2)
+ECO1_BENCH_FILES = tb/cells/ICGx1_ASAP7_75t_L.sv $(wildcard rtl/macros/*.v) $(shell jq -r '.files[]' designs/cordoba_mqa_eco1.json) \
+  $(ECO1_SRC)/tb/mqa_reference_model.sv $(ECO1_SRC)/tb/cordoba_mqa_tb.sv
+
+.PHONY: eco1-bench-seeds
+eco1-bench-seeds:
+	$(MAKE) eco1-sources
+	$(MAKE) --no-print-directory bench-seeds BENCH_SEEDS_BUILD=$(ECO1_CHECK_BUILD)/bench_seeds \
+	  BENCH_SEEDS_TESTS="$(ECO1_BENCH_TESTS)" BENCH_SEEDS_FILES="$(ECO1_BENCH_FILES)"
+
 .DEFAULT_GOAL := $(ECO1_SAVED_GOAL)
