@@ -739,3 +739,164 @@ What is not covered
 * The delay from ``credit_return`` to the pop itself. The pins show only
   its difference from the entry path, through the requote race of the
   ``coalesce`` run.
+
+Engineering change 1
+--------------------
+
+Release 1.2 adds the crossed-quote reject (:doc:`interface`, Admission and
+Notices). The bench and model for it are a patch, ``eco/change1_bench.patch``,
+beside the RTL patch of the change. ``make eco1-sources`` applies both to a
+copy of ``rtl/`` and ``tb/`` in ``build/eco1/src``, and the design files of
+the four changed builds (``designs/*_eco1.json``) run that copy. ``tb/``
+stays as released.
+
+The model tells a crossed entry from its word alone: both quantities are
+non-zero and the bid tick price is at least the ask tick price, compared
+unsigned. A kind-0 notice must name a crossed entry, and a crossed entry
+must get a kind-0 notice, or a kind-1 notice when its window is full. It
+never gets a class-queue-full notice, a version or an egress word. Its
+charge counts in the window check like any other, so a crossed entry with a
+kind-0 notice must also be below its ``LIMIT``. Because the register compare
+at the end of every run holds ``COUNT_THROTTLE`` to the kind-1 notices, an
+event pulse for a crossed reject fails it.
+
+Crossed quotes in the traffic
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Only the ``workload`` run draws crossed quotes in its traffic, 5% of the
+entries of every port. The draw comes from a generator of its own, so the
+series, classes and requotes stay those of the released workload. At seed 1
+each port gets 125 to 159 kind-0 notices for its 3,000 entries, and the run
+still prints 1.000 for ``FIGURE egress_updates_per_cycle``, because four
+ports offer four entries a cycle against one update at egress.
+
+A crossed quote moves the port's serial to its ask price and bids the same
+price, one tick more or, in one draw of four, up to 2^30 ticks more, with
+both quantities non-zero. Every other entry keeps the serial as its bid
+price, and an ask drawn at or below it is inverted, which puts it above any
+serial. No other run offers a crossed quote unless it asks for one. Notices
+are traced to their entry by the entry reference and egress words by the
+session's version, and the serial, in the bid or in the ask, still keeps
+every generated payload apart.
+
+The outcome-checking runs offer no crossed entry, because a crossed entry
+never leaves. With 5% of its entries crossed, about 75 of the 1,500 series of
+``single_port`` would get a notice instead of an update, and the run would
+fall to about 0.95 updates a cycle against its bar of 0.99. The ``latency``
+run would fail on any seed that drew one of its four entries as crossed.
+
+Runs of the change
+^^^^^^^^^^^^^^^^^^
+
+Each case of the change has a run of its own. Every run ends with the
+counter compare, so none of them may raise an event for a crossed reject.
+The sign-off command allows a bench twelve runs, and the released bench has
+twelve, so the change's runs form a second bench of the same top
+(``[[extra_bench]]`` in each changed build's sign-off configuration). The
+command's bench check runs the twelve released runs. The mutant and coverage
+checks run both benches, and each run must pass there with no mutant on,
+but a release run leaves the second bench out. ``make eco1-bench-seeds``
+runs all nineteen at eight seeds each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Run
+     - What it does and checks
+     - Specification
+   * - ``crossed_equal``
+     - On every port and for every bit b of the price, a bid one tick below
+       an ask of 2^b (accepted, must leave with its prices), equal prices of
+       2^b and equal prices with bit b alone clear (both crossed). Pairs with
+       bit 31 set, such as a bid of 0x8000_0000 against an ask of
+       0x7FFF_FFFF (crossed) and a bid of 0 against 0xFFFF_FFFF (accepted),
+       show that the compare is unsigned.
+     - Admission, Notices
+   * - ``crossed_one_sided``
+     - On every port, crossed prices with the bid quantity, the ask quantity
+       or both zero (accepted and sent), and crossed prices with each bit of
+       either quantity alone set (crossed).
+     - Admission
+   * - ``crossed_pending``
+     - With no credit, 16 pending slots of every port get a crossed requote
+       with another class, and half of them a plain requote after it.
+       ``QUEUE_DEPTH`` of every class must not move, the pending version must
+       leave, and a later requote gets the next version. Then, with credit,
+       crossed requotes 0 to 9 cycles behind the first quote in every bank
+       race the pop of their slot.
+     - Admission, Where requests meet
+   * - ``crossed_window``
+     - ``LIMIT`` 4 with a crossed entry among the four that fill the
+       window, then crossed and plain entries over it, which must get kind
+       1 and count in ``COUNT_THROTTLE``. Crossed entries at ``LIMIT`` 0 get
+       kind 1 as well. ``WINDOW_TOTAL`` counts every entry.
+     - Admission, Throttle
+   * - ``crossed_stall``
+     - Pops read bank 0 of slice 0 every cycle, two new series fill its
+       write buffer, and a burst of 24 crossed entries for that bank must
+       pass one a cycle. A copy of the RTL in which a crossed entry waits
+       for the bank fails here. Crossed requotes, plain requotes and new
+       series of the bank follow until the port is held for two cycles.
+     - Where requests meet
+   * - ``crossed_shed``
+     - Stale class 0 heads are shed every cycle at level 1 while every port
+       offers crossed entries back to back, then crossed and throttled
+       entries at random gaps. Every reject and every shed gets its notice,
+       and the port must be held by the contention.
+     - Notices, Where requests meet
+   * - ``crossed_back_to_back``
+     - Twelve back-to-back entries of one session, crossed and plain, on a
+       pending slot among others, against ``LIMIT`` 10, so that the last two
+       are throttled, and an alternating stream of 80. Every entry charges,
+       and the accepted ones get versions 1, 2, 3 and so on.
+     - Admission, Throttle
+
+Results of the change
+^^^^^^^^^^^^^^^^^^^^^
+
+On the changed RTL the twelve released runs pass in the sign-off bench
+check and the seven runs of the change pass in its mutant check, at the
+slice level and at the top. The figures stand as released: 1.000 updates a
+cycle in ``workload`` and in ``single_port``, and 9 cycles in ``latency``.
+Coverage is 99.0% of lines and 99.3% of branches at the slice level and
+100% of both at the top. The mutation check catches 30 of 30 and 20 of 20 at
+the slice level, and 29 of 30 and 20 of 20 at the top, where the survivor is
+the notice-unit mutant described above. Three of the drawn mutants sit in
+the new logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Caught by
+   * - ``mqa_slice``
+     - the two-sided test of the crossed-quote check inverted
+     - ``crossed_equal``, crossed entries without a notice
+   * - ``mqa_slice``
+     - ``take & in_reject`` inverted in the throttle event of the slot
+       store, which then pulses in idle cycles
+     - ``crossed_equal``, ``COUNT_THROTTLE`` against the kind-1 notices
+   * - ``cordoba_mqa``
+     - ``~window_reject`` inverted in the crossed-only flag of slice 3,
+       so that a crossed entry below its window gets kind 1
+     - ``crossed_equal``, a throttle reject with ``LIMIT`` beyond any
+       window total
+
+To see that the runs of the change fail on a block without it, the patch of
+the bench was applied to a copy of ``rtl/`` and ``tb/`` as released, outside
+the repository, and every run was built and run on it at seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Result on the released RTL
+   * - the seven ``crossed_*`` runs
+     - fail, six with crossed entries that got no notice and were sent,
+       ``crossed_shed`` because no reject contends with the sheds
+   * - ``workload``
+     - fails, crossed entries without a notice
+   * - the other eleven released runs
+     - pass, since they offer no crossed entry

@@ -40,6 +40,14 @@ max = 40
 figure = "nets_rerouted"
 max = 330
 
+# Runs of the change, one for each case, beside the released bench's twelve runs, which are as many as a bench
+# may have. They run in the mutant and coverage checks, where each must pass with no mutant on, and in
+# make eco1-bench-seeds.
+[[extra_bench]]
+top = "cordoba_mqa_tb"
+files = ["build/eco1/src/rtl/mqa_ring_ram.sv", "build/eco1/src/rtl/mqa_reset_unit.sv", "build/eco1/src/rtl/mqa_west_port.sv", "build/eco1/src/rtl/mqa_merger.sv", "build/eco1/src/rtl/mqa_egress.sv", "build/eco1/src/rtl/mqa_replay.sv", "build/eco1/src/rtl/mqa_overload.sv", "build/eco1/src/rtl/mqa_ahb_slave.sv", "build/eco1/src/rtl/mqa_register_block.sv", "build/eco1/src/rtl/cordoba_mqa.sv", "build/eco1/src/tb/mqa_reference_model.sv", "build/eco1/src/tb/cordoba_mqa_tb.sv"]
+plusargs = ["+test=crossed_equal", "+test=crossed_one_sided", "+test=crossed_pending", "+test=crossed_window", "+test=crossed_stall", "+test=crossed_shed", "+test=crossed_back_to_back"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mqa_slice_1ghz.sdc"]
