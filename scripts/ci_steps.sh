@@ -90,7 +90,8 @@ step top_1ghz_synth make top-synth TOP_OUTLINE=1ghz
 step top_1ghz_early signoff run signoff/cordoba_mqa_1ghz.toml --early build/flow_top/synth_1ghz/cordoba_mqa.v \
   --out build/ci/signoff_top_1ghz_early
 
-# Engineering change 1: synthesis of the patched slice, and constraints of both levels on the synthesized netlists
+# Engineering change 1: its bench at more seeds, synthesis of the patched slice, and constraints of both levels on the synthesized netlists
+step eco1_bench_seeds make eco1-bench-seeds
 step slice_eco1_synth make eco1-slice-synth
 step slice_eco1_early signoff run signoff/mqa_slice_eco1.toml --early build/flow_slice/eco1/synth/mqa_slice.v \
   --out build/ci/signoff_slice_eco1_early

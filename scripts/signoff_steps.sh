@@ -122,6 +122,7 @@ cat build/release/eco1_base.out build/release/eco1_late.out build/release/eco1_1
 # Own checks of the changed builds
 step eco1_pin_table make eco1-pin-table
 step eco1_four_state_reset make eco1-four-state-reset
+step eco1_bench_seeds make eco1-bench-seeds
 for outline in base late 1ghz; do
   step eco1_checks_$outline make eco1-checks CHECK_OUTLINE=$outline
   step eco1_floorplan_$outline make eco1-floorplan-check SLICE_OUTLINE=$outline
