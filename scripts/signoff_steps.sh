@@ -79,7 +79,7 @@ slice_eco1() {
   fi
   step slice_${outline}_eco1 make slice-eco1-change slice-eco1-timing SLICE_OUTLINE=$outline
   step slice_${outline}_eco1_views make slice-eco1-views SLICE_OUTLINE=$outline
-  step slice_${outline}_eco1_signoff signoff run "${run[@]}" -j 6
+  step slice_${outline}_eco1_signoff signoff run "${run[@]}" -j 6 $SIGNOFF_RECORD_SLICE
 }
 
 # The released top of one outline on the changed slice, flat timing, views and sign-off
@@ -92,7 +92,7 @@ top_eco1() {
   step top_${outline}_eco1 make top-eco1 TOP_OUTLINE=$outline
   step top_${outline}_eco1_flat make top-eco1-flat TOP_OUTLINE=$outline
   step top_${outline}_eco1_views make top-eco1-views TOP_OUTLINE=$outline
-  step top_${outline}_eco1_signoff signoff run "${run[@]}" -j 6
+  step top_${outline}_eco1_signoff signoff run "${run[@]}" -j 6 $SIGNOFF_RECORD_TOP
 }
 
 # Both outlines and the grade side by side, each level after the one below it
@@ -108,7 +108,9 @@ top_grade >> build/release/outline_1ghz.out 2>&1 &
 wait
 cat build/release/outline_base.out build/release/outline_late.out build/release/outline_1ghz.out
 
-# Engineering change 1 on the three released builds, side by side, after the patched sources and the syntheses
+# Engineering change 1 on the three released builds, side by side
+# SIGNOFF_RECORD_SLICE=--record or SIGNOFF_RECORD_TOP=--record in the environment records that level's figures of the
+# changed builds in runs/signoff.csv, for their first whole runs., after the patched sources and the syntheses
 # that they share
 step eco1_sources make eco1-sources
 step eco1_synth make eco1-slice-synth eco1-cone
