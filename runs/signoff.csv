@@ -92,3 +92,48 @@ mqa_slice_1ghz,setup_slack_ns,0.054795
 mqa_slice_1ghz,synth_cells,19909
 mqa_slice_1ghz,timed_endpoints,26606
 mqa_slice_1ghz,wire_length_um,254413
+mqa_slice_1ghz_eco1,bench_egress_updates_per_cycle,1
+mqa_slice_1ghz_eco1,bench_entry_to_egress_cycles,9
+mqa_slice_1ghz_eco1,bench_single_port_updates_per_cycle,1
+mqa_slice_1ghz_eco1,cell_area_um2,3929.92
+mqa_slice_1ghz_eco1,core_area_um2,20802.3
+mqa_slice_1ghz_eco1,die_area_um2,21450
+mqa_slice_1ghz_eco1,excepted_endpoints,0
+mqa_slice_1ghz_eco1,exceptions,4
+mqa_slice_1ghz_eco1,hold_slack_ns,0.00851
+mqa_slice_1ghz_eco1,period_ns,1
+mqa_slice_1ghz_eco1,power_mw,56.3044
+mqa_slice_1ghz_eco1,setup_slack_ns,0.054796
+mqa_slice_1ghz_eco1,synth_cells,19903
+mqa_slice_1ghz_eco1,timed_endpoints,26610
+mqa_slice_1ghz_eco1,wire_length_um,256670
+mqa_slice_eco1-base,bench_egress_updates_per_cycle,1
+mqa_slice_eco1-base,bench_entry_to_egress_cycles,9
+mqa_slice_eco1-base,bench_single_port_updates_per_cycle,1
+mqa_slice_eco1-base,cell_area_um2,3936.16
+mqa_slice_eco1-base,core_area_um2,20802.3
+mqa_slice_eco1-base,die_area_um2,21450
+mqa_slice_eco1-base,excepted_endpoints,0
+mqa_slice_eco1-base,exceptions,4
+mqa_slice_eco1-base,hold_slack_ns,0.010667
+mqa_slice_eco1-base,period_ns,1.176
+mqa_slice_eco1-base,power_mw,51.0461
+mqa_slice_eco1-base,setup_slack_ns,0.04828
+mqa_slice_eco1-base,synth_cells,19635
+mqa_slice_eco1-base,timed_endpoints,26610
+mqa_slice_eco1-base,wire_length_um,254988
+mqa_slice_eco1-late,bench_egress_updates_per_cycle,1
+mqa_slice_eco1-late,bench_entry_to_egress_cycles,9
+mqa_slice_eco1-late,bench_single_port_updates_per_cycle,1
+mqa_slice_eco1-late,cell_area_um2,3905.94
+mqa_slice_eco1-late,core_area_um2,19549.2
+mqa_slice_eco1-late,die_area_um2,20182.3
+mqa_slice_eco1-late,excepted_endpoints,0
+mqa_slice_eco1-late,exceptions,4
+mqa_slice_eco1-late,hold_slack_ns,0.004287
+mqa_slice_eco1-late,period_ns,1.176
+mqa_slice_eco1-late,power_mw,50.7424
+mqa_slice_eco1-late,setup_slack_ns,0.058501
+mqa_slice_eco1-late,synth_cells,19635
+mqa_slice_eco1-late,timed_endpoints,26610
+mqa_slice_eco1-late,wire_length_um,255996
