@@ -15,7 +15,7 @@ include tools/eco1.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: help ci lock-bench early floorplan-check model signoff signoff-released views ir-total eco1-ir-total eco1-floorplan-check checks-bad
+.PHONY: help ci lock-bench early floorplan-check model signoff signoff-released views ir-total eco1-ir-total eco1-floorplan-check eco1-image checks-bad
 
 help:
 	@echo "make ci          the checks of every landing (README, Testing)"
@@ -103,6 +103,11 @@ eco1-ir-total:
 	  --top build/signoff/cordoba_mqa_eco1_late/report.json --top-grid build/signoff/cordoba_mqa_eco1_late/ir
 	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_1ghz_eco1/report.json \
 	  --top build/signoff/cordoba_mqa_1ghz_eco1/report.json --top-grid build/signoff/cordoba_mqa_1ghz_eco1/ir
+
+# Picture of a changed slice with the cells that the change added
+eco1-image:
+	$(PYTHON_EXE) scripts/eco1_image.py $(SLICE_RESULTS)_eco1/6_final.gds $(SLICE_RESULTS)_eco1_change/eco1_report.txt \
+	  build/flow_slice/slice_eco1_$(SLICE_OUTLINE).png
 
 # Floorplan targets of a changed slice
 eco1-floorplan-check:
