@@ -47,6 +47,54 @@ cordoba_mqa_1ghz,setup_slack_ns,0.087754
 cordoba_mqa_1ghz,synth_cells,15476
 cordoba_mqa_1ghz,timed_endpoints,32828
 cordoba_mqa_1ghz,wire_length_um,511206
+cordoba_mqa_1ghz_eco1,bench_egress_updates_per_cycle,1
+cordoba_mqa_1ghz_eco1,bench_entry_to_egress_cycles,9
+cordoba_mqa_1ghz_eco1,bench_single_port_updates_per_cycle,1
+cordoba_mqa_1ghz_eco1,cell_area_um2,4145.63
+cordoba_mqa_1ghz_eco1,core_area_um2,123074
+cordoba_mqa_1ghz_eco1,die_area_um2,124524
+cordoba_mqa_1ghz_eco1,excepted_endpoints,328
+cordoba_mqa_1ghz_eco1,exceptions,17
+cordoba_mqa_1ghz_eco1,hold_slack_ns,0.005092
+cordoba_mqa_1ghz_eco1,max_delays_ns,13.5
+cordoba_mqa_1ghz_eco1,period_ns,1
+cordoba_mqa_1ghz_eco1,power_mw,249.987
+cordoba_mqa_1ghz_eco1,setup_slack_ns,0.087754
+cordoba_mqa_1ghz_eco1,synth_cells,15476
+cordoba_mqa_1ghz_eco1,timed_endpoints,32828
+cordoba_mqa_1ghz_eco1,wire_length_um,511206
+cordoba_mqa_eco1-base,bench_egress_updates_per_cycle,1
+cordoba_mqa_eco1-base,bench_entry_to_egress_cycles,9
+cordoba_mqa_eco1-base,bench_single_port_updates_per_cycle,1
+cordoba_mqa_eco1-base,cell_area_um2,4343.8
+cordoba_mqa_eco1-base,core_area_um2,123074
+cordoba_mqa_eco1-base,die_area_um2,124524
+cordoba_mqa_eco1-base,excepted_endpoints,328
+cordoba_mqa_eco1-base,exceptions,17
+cordoba_mqa_eco1-base,hold_slack_ns,0.01156
+cordoba_mqa_eco1-base,max_delays_ns,13.676
+cordoba_mqa_eco1-base,period_ns,1.176
+cordoba_mqa_eco1-base,power_mw,227.519
+cordoba_mqa_eco1-base,setup_slack_ns,0.101374
+cordoba_mqa_eco1-base,synth_cells,15587
+cordoba_mqa_eco1-base,timed_endpoints,32828
+cordoba_mqa_eco1-base,wire_length_um,506175
+cordoba_mqa_eco1-late,bench_egress_updates_per_cycle,1
+cordoba_mqa_eco1-late,bench_entry_to_egress_cycles,9
+cordoba_mqa_eco1-late,bench_single_port_updates_per_cycle,1
+cordoba_mqa_eco1-late,cell_area_um2,4415.98
+cordoba_mqa_eco1-late,core_area_um2,115636
+cordoba_mqa_eco1-late,die_area_um2,117055
+cordoba_mqa_eco1-late,excepted_endpoints,328
+cordoba_mqa_eco1-late,exceptions,17
+cordoba_mqa_eco1-late,hold_slack_ns,0.01425
+cordoba_mqa_eco1-late,max_delays_ns,13.676
+cordoba_mqa_eco1-late,period_ns,1.176
+cordoba_mqa_eco1-late,power_mw,226.238
+cordoba_mqa_eco1-late,setup_slack_ns,0.119545
+cordoba_mqa_eco1-late,synth_cells,15580
+cordoba_mqa_eco1-late,timed_endpoints,32828
+cordoba_mqa_eco1-late,wire_length_um,504428
 mqa_slice-base,bench_egress_updates_per_cycle,1
 mqa_slice-base,bench_entry_to_egress_cycles,9
 mqa_slice-base,bench_single_port_updates_per_cycle,1
