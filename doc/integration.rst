@@ -997,7 +997,10 @@ What changes at the chip:
   Liberty (``build/flow_slice/views_*_eco1`` and
   ``build/flow_top/views_*_eco1``);
 * four scan chains, as in the table below;
-* power, by less than 0.1% (below).
+* power, by less than 0.1% (below). The changed workload draws 5% of its
+  entries crossed, and those store nothing, so its power reads 0.01 mW
+  lower than the released one; on the released workload the changed slice
+  draws 0.03 mW more.
 
 What stays as released: the die, every pin on the same layer and at the same
 place (the abstracts of the changed builds equal the released ones, and
@@ -1030,7 +1033,8 @@ each changed build (``make eco1-checks``) and are the same in all three.
      - as in `Scan`_
      - as in `Scan`_
 
-The figures of the changed builds, from the sign-off runs of run 028:
+The figures of the changed builds, from the sign-off runs of runs 028 and
+029:
 
 .. list-table::
    :header-rows: 1
@@ -1044,13 +1048,21 @@ The figures of the changed builds, from the sign-off runs of run 028:
      - 101
      - 105 (four slew buffers)
    * - Slice power of the workload (TT), released in brackets
-     - 51.08 mW (51.06)
-     - 50.78 mW (50.75)
-     - 56.35 mW (56.31)
+     - 51.05 mW (51.06)
+     - 50.74 mW (50.75)
+     - 56.30 mW (56.31)
    * - Slice setup and hold at sign-off
      - +48.3 and +10.7 ps
      - +58.5 and +4.3 ps
      - +54.8 and +8.5 ps
+   * - Top power of the workload (TT), released in brackets
+     - 227.5 mW (227.6)
+     - 226.2 mW (226.3)
+     - 250.0 mW (250.1)
+   * - Top setup and hold at sign-off, as released
+     - +101.4 and +11.6 ps
+     - +119.5 and +14.3 ps
+     - +87.8 and +5.1 ps
    * - Flat setup and hold (``make top-eco1-flat``)
      - +18.8 and +9.5 ps
      - +38.3 and +13.3 ps

@@ -199,9 +199,9 @@ Results
      - 55.1%
      - 51.9%
    * - Slice power of the workload (TT), released and changed
-     - 51.06 and 51.08 mW
-     - 50.75 and 50.78 mW
-     - 56.31 and 56.35 mW
+     - 51.06 and 51.05 mW
+     - 50.75 and 50.74 mW
+     - 56.31 and 56.30 mW
    * - SLVT share, slice and top
      - 0% and 0%
      - 0% and 0%
@@ -220,3 +220,80 @@ with less margin than release 1.1 left there.
 The slice LEF and the top LEF of each changed build equal the released ones.
 The top's Liberty views agree with flat timing within 5.0 ps (base), 3.1 ps
 (late) and 2.2 ps (grade).
+
+Sign-off of the changed slices
+------------------------------
+
+The first whole run of each changed slice wrote its figures to
+``runs/signoff.csv`` (``--record``) and gave SIGNOFF PASS, with 29 checks
+passed, the bench on the patched sources included
+(``signoff/reports/mqa_slice_eco1_base.txt``, ``mqa_slice_eco1_late.txt``
+and ``mqa_slice_1ghz_eco1.txt``)::
+
+    PASS  frozen       7 of 7 items passed, 160 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS mqa_slice_eco1-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: The frozen figures against the change's bounds
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Base
+     - Late change
+     - 1 GHz grade
+   * - ``cells_added``
+     - 119
+     - 101
+     - 101
+     - 105
+   * - ``cells_removed``
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``cells_moved``
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``cells_resized``
+     - 40
+     - 6
+     - 6
+     - 16
+   * - ``nets_rerouted``
+     - 330
+     - 243
+     - 234
+     - 231
+
+The ``[frozen]`` items ``ports``, ``pins``, ``pin_order``, ``outline``,
+``placement`` and ``clock_tree`` passed at each outline, the last with the
+new flop as its one allowed change. The resized cells are the threshold
+swaps of the timing stage, less those of cells that the change added. The
+picture below (``make eco1-image``, ``doc/images/slice_eco1_base.png``)
+marks the 101 cells in the base outline's slice: the quantity reductions
+and the compare sit beside the throttle's input register in the south-west
+corner and along the channel at the first bank's west edge, and the new
+flop and the two gates lie to the east, next to the reject flop.
+
+.. image:: ../doc/images/slice_eco1_base.png
+   :width: 600
+   :alt: The changed base slice with the added cells marked in red
+
+Released builds
+---------------
+
+The six released configurations were run again on the released layouts
+(``make signoff-released``, on the build of run 027 copied into this one):
+12 of 12 steps passed. Each slice gave SIGNOFF PASS and each top SIGNOFF
+OPEN on the ir item alone, and the record check passed at every level (17
+of 17 at each slice, 18 of 18 at each top). With version 1.6d of the
+command, the ir item of the base top read 3.27% (VDD, at ``u_slice2``'s
+node at x = 94.77 um) and 2.86% (VSS), as in every earlier run, so its
+``tool:`` row stays.
+
+The changed tops' first whole runs are in run 029: SIGNOFF OPEN on the ir
+item alone, with setup and hold as released.

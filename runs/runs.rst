@@ -454,3 +454,14 @@ that decided something is named in the first column.
      - 0
      - as runs 024 and 026
      - release 1.1; every recorded figure reproduced, 44 of 44 steps passed
+   * - `028 <028_eco1_crossed_reject.rst>`_
+     - 2026-12-27
+     - engineering change 1 on the routed slices of both outlines and the grade, the released tops on them
+     - ECO (change and post-route timing), whole sign-off of each level
+     - slice +48.3 / +58.5 / +54.8, flat +18.8 / +38.3 / +37.5
+     - 0
+     - slice +10.7 / +4.3 / +8.5, flat +9.5 / +13.3 / +8.8
+     - 0
+     - 0
+     - 101 / 101 / 105 cells added, 51.9% / 55.1% / 51.9%
+     - the change by ECO on the released databases; slices SIGNOFF PASS
