@@ -465,3 +465,14 @@ that decided something is named in the first column.
      - 0
      - 101 / 101 / 105 cells added, 51.9% / 55.1% / 51.9%
      - the change by ECO on the released databases; slices SIGNOFF PASS
+   * - `029 <029_release_1_2.rst>`_
+     - 2026-12-27
+     - the released layouts and the three changed builds, clean checkout of ``9a78b47``, then ``--release`` for each changed configuration
+     - ``make signoff`` and release runs
+     - as run 028; tops as released
+     - 0
+     - as run 028; tops as released
+     - 0
+     - 0
+     - as run 028
+     - release 1.2; 66 of 66 steps passed, released layouts equal byte for byte
