@@ -863,7 +863,8 @@ Coverage is 99.0% of lines and 99.3% of branches at the slice level and
 100% of both at the top. The mutation check catches 30 of 30 and 20 of 20 at
 the slice level, and 29 of 30 and 20 of 20 at the top, where the survivor is
 the notice-unit mutant described above. Three of the drawn mutants sit in
-the new logic.
+the new logic, and the released runs catch each of them (the mutant check names
+the first run that fails):
 
 .. list-table::
    :header-rows: 1
@@ -873,16 +874,15 @@ the new logic.
      - Caught by
    * - ``mqa_slice``
      - the two-sided test of the crossed-quote check inverted
-     - ``crossed_equal``, crossed entries without a notice
+     - ``workload``
    * - ``mqa_slice``
      - ``take & in_reject`` inverted in the throttle event of the slot
        store, which then pulses in idle cycles
-     - ``crossed_equal``, ``COUNT_THROTTLE`` against the kind-1 notices
+     - ``latency``
    * - ``cordoba_mqa``
      - ``~window_reject`` inverted in the crossed-only flag of slice 3,
        so that a crossed entry below its window gets kind 1
-     - ``crossed_equal``, a throttle reject with ``LIMIT`` beyond any
-       window total
+     - ``workload``
 
 To see that the runs of the change fail on a block without it, the patch of
 the bench was applied to a copy of ``rtl/`` and ``tb/`` as released, outside
