@@ -128,11 +128,11 @@ tops' rows had been recorded.
    * - ``mqa_slice_1ghz_eco1``
      - SIGNOFF PASS
    * - ``cordoba_mqa_eco1``, base
-     - not finished at this commit
+     - SIGNOFF FAIL, on the ir item alone
    * - ``cordoba_mqa_eco1``, late change
-     - not finished at this commit
+     - SIGNOFF FAIL, on the ir item alone
    * - ``cordoba_mqa_1ghz_eco1``
-     - not finished at this commit
+     - SIGNOFF FAIL, on the ir item alone
 
 Each slice passed every check at the release bars, the record check
 included (17 of 17). Only the design's own bench, the twelve released runs,
@@ -140,3 +140,15 @@ binds coverage and mutants there; at the slice it reached 99.0% of lines
 and 99.3% of branches and caught every drawn mutant in the partial runs of
 run 028.
 
+Each top passed every other check at the release bars, the record check
+(18 of 18), ``levels``, ``frozen`` and the change's goals included, and
+failed the ir item alone, which a release run does not let a ``tool:`` row
+cover::
+
+   SIGNOFF FAIL cordoba_mqa_eco1-base (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+   SIGNOFF FAIL cordoba_mqa_eco1-late (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+   SIGNOFF FAIL cordoba_mqa_1ghz_eco1 (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+The landing checks (``make ci``) passed on a clean clone of ``448beb0``
+with an empty home folder, 26 of 26 steps in 41 minutes, while the three
+top release runs shared the machine.
