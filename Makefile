@@ -12,6 +12,7 @@ include tools/eco.mk
 include tools/checks.mk
 include tools/grade.mk
 include tools/eco1.mk
+include tools/spare.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
