@@ -124,6 +124,9 @@ for inst in block.getInsts():
 def free_runs(row, x_low, x_high):
     runs = []
     start = max(row["x0"], x_low)
+    x_high = min(row["x1"], x_high)
+    if start >= x_high:
+        return runs
     for low, high in sorted(row["taken"]):
         if high <= start:
             continue
@@ -132,8 +135,8 @@ def free_runs(row, x_low, x_high):
         if low > start:
             runs.append([start, min(low, x_high)])
         start = max(start, high)
-    if start < min(row["x1"], x_high):
-        runs.append([start, min(row["x1"], x_high)])
+    if start < x_high:
+        runs.append([start, x_high])
     return runs
 
 

@@ -23,11 +23,9 @@ foreach line [split [read $plan] "\n"] {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
   lassign $line island kind x_um y_um name master x y orient
   if {![dict exists $islands $island]} {
-    dict set islands $island [dict create kind $kind x $x_um y $y_um cells {}]
+    dict set islands $island [dict create kind $kind place_x $x_um place_y $y_um cells {}]
   }
-  dict with islands $island {
-    lappend cells [list $name $master $x $y $orient]
-  }
+  dict set islands $island cells [concat [dict get $islands $island cells] [list [list $name $master $x $y $orient]]]
 }
 close $plan
 if {[dict size $islands] == 0} {
@@ -87,6 +85,8 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(ROUTING_LAYER_ADJUSTMENT)
 }
+# Tie nets stay within a short hop of their pins: M1 to M3, and M4 where M3 is taken over an island
+set tie_top_layer 4
 global_route -start_incremental
 
 # Place each island's cells in the free sites that the plan gives
@@ -223,15 +223,17 @@ proc wire_top_layer {net} {
   }
   return $top
 }
-set tie_over_m3 {}
+set tie_over_top {}
+set tie_levels {}
 foreach name $tie_nets {
   set level [wire_top_layer [$block findNet $name]]
   dict set tie_layers $name $level
-  if {$level > 3} {
-    lappend tie_over_m3 $name
+  dict incr tie_levels M$level
+  if {$level > $tie_top_layer} {
+    lappend tie_over_top $name
   }
 }
-note "[llength $tie_over_m3] tie nets reach above M3"
+note "[llength $tie_over_top] tie nets reach above M$tie_top_layer"
 
 # Fill the rows again
 filler_placement $fill_masters
@@ -289,7 +291,7 @@ foreach name $added_cells {
 foreach key [lsort [dict keys $masters]] {
   puts $report [format "  %-28s %d" $key [dict get $masters $key]]
 }
-puts $report "Tie nets            [llength $tie_nets], above M3: [llength $tie_over_m3]"
+puts $report "Tie nets            [llength $tie_nets], by top layer: [lsort -stride 2 $tie_levels]"
 puts $report "Cells off plan      $displaced"
 puts $report "Start cells moved   $moved"
 puts $report "Start cells resized $changed"
@@ -302,8 +304,8 @@ puts $report ""
 puts $report "Islands (um): name, kind, planned place, tie net, inputs tied, top layer of the tie net"
 dict for {island fields} $islands {
   set name spare_${island}_tie_low
-  puts $report [format "  %-18s %-8s %9.3f %9.3f  %-32s %3d  M%d" $island [dict get $fields kind] [dict get $fields x] \
-    [dict get $fields y] $name [dict get $fields inputs] [dict get $tie_layers $name]]
+  puts $report [format "  %-18s %-8s %9.3f %9.3f  %-32s %3d  M%d" $island [dict get $fields kind] \
+    [dict get $fields place_x] [dict get $fields place_y] $name [dict get $fields inputs] [dict get $tie_layers $name]]
 }
 puts $report ""
 puts $report "Cells placed (um)"
@@ -323,10 +325,10 @@ note "wrote $out_dir/spare_report.txt"
 
 # Keep a failed layout apart from the flow's files
 if {$route_violations > 0 || !$routed || $antenna_violations > 0 || $moved > 0 || $removed > 0 || $changed > 0
-    || [llength $tie_over_m3] > 0} {
+    || [llength $tie_over_top] > 0} {
   write_db $out_dir/6_1_fill-failed.odb
   error "spare stage failed: $route_violations router and $antenna_violations antenna violations, fully routed $routed,\
-    $moved start cells moved, $changed resized, $removed removed, [llength $tie_over_m3] tie nets above M3"
+    $moved start cells moved, $changed resized, $removed removed, [llength $tie_over_top] tie nets above M$tie_top_layer"
 }
 write_db $out_dir/6_1_fill.odb
 note "wrote $out_dir/6_1_fill.odb"

@@ -1,4 +1,4 @@
-# Bounds of the top's spare stage in the late outline, derived in the run record from the island plan before the first run
+# Bounds of the top's spare stage in the late outline, derived in the run record from the island plan
 [[goal]]
 figure = "cells_added"
 min = 607

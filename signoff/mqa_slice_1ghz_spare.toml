@@ -1,5 +1,5 @@
 # Slice partition sign-off, 1 GHz grade of the base outline, release 1.3 with spare cells
-include = "signoff/mqa_slice_1ghz_spare.limits.toml"
+include = ["signoff/mqa_slice_1ghz_spare.limits.toml", "signoff/mqa_slice_spare_1ghz.goals.toml"]
 design = "designs/mqa_slice_1ghz_eco1.json"
 
 # The grade's layout after its post-route ECO
@@ -17,28 +17,6 @@ workload = "test=workload +period_ns=1.0"
 start = "build/flow_slice/orfs/results/asap7/mqa_slice/1ghz_eco1/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the spare stage only adds cells in free sites and routes their tie nets; filler cells, which it takes out and places again, are not counted by the placement item"
-
-# Bounds of the spare stage, derived in the run record from the island plan before the first run
-[[goal]]
-figure = "cells_added"
-min = 409
-max = 409
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 115
 
 # Runs of engineering change 1, one for each case, beside the released bench's twelve runs, which are as many as a bench
 # may have. They run in the mutant and coverage checks, where each must pass with no mutant on, and in

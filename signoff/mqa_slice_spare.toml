@@ -1,5 +1,5 @@
 # Slice partition sign-off, release 1.3 with spare cells
-include = "signoff/mqa_slice_spare.limits.toml"
+include = ["signoff/mqa_slice_spare.limits.toml", "signoff/mqa_slice_spare_$outline.goals.toml"]
 design = "designs/mqa_slice_eco1.json"
 name = "mqa_slice_spare-$outline"
 
@@ -17,28 +17,6 @@ gds = "build/flow_slice/orfs/results/asap7/mqa_slice/${outline}_spare/6_final.gd
 start = "build/flow_slice/orfs/results/asap7/mqa_slice/${outline}_eco1/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the spare stage only adds cells in free sites and routes their tie nets; filler cells, which it takes out and places again, are not counted by the placement item"
-
-# Bounds of the spare stage, derived in the run record from the island plan before the first run
-[[goal]]
-figure = "cells_added"
-min = 392
-max = 392
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 110
 
 # Runs of engineering change 1, one for each case, beside the released bench's twelve runs, which are as many as a bench
 # may have. They run in the mutant and coverage checks, where each must pass with no mutant on, and in

@@ -1,0 +1,21 @@
+# Bounds of the slice's spare stage in the base outline, derived in the run record from the island plan
+[[goal]]
+figure = "cells_added"
+min = 426
+max = 426
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 120
