@@ -90,4 +90,24 @@ top-spare-views:
 top-spare-flat:
 	$(MAKE) --no-print-directory flat-timing flat-budgets TOP_OUTLINE=$(TOP_OUTLINE) FLAT_MODES="func shift" $(TOP_SPARE_SETTINGS)
 
+# Own checks of the spare builds: scan shift through every chain, SLVT share and clock spread
+SPARE_CHECK_BUILD = build/checks_spare
+SPARE_CHECK_SETTINGS = CHECK_BUILD=$(SPARE_CHECK_BUILD) \
+  CHECK_SLICE_RESULTS=$(SLICE_RESULTS_BASE)/$(CHECK_OUTLINE)_spare \
+  CHECK_TOP_RESULTS=$(TOP_BUILD)/results/asap7/cordoba_mqa/$(CHECK_OUTLINE)_spare \
+  CHECK_SLICE_LEF=$(SLICE_BUILD)/views_$(CHECK_OUTLINE)_spare/mqa_slice.lef \
+  CHECK_SLICE_LIB=$(SLICE_BUILD)/views_$(CHECK_OUTLINE)_spare/mqa_slice_slow.lib
+
+.PHONY: spare-checks spare-pin-table
+spare-checks:
+	$(MAKE) --no-print-directory scan-flush-slice scan-flush-top check-slvt check-clock CHECK_OUTLINE=$(CHECK_OUTLINE) \
+	  $(SPARE_CHECK_SETTINGS)
+
+# Pin rule of the spare builds: the same pins as the released base and late outlines
+spare-pin-table:
+	python3 scripts/pin_table.py $(TOP_BUILD)/views_base_spare/cordoba_mqa.lef $(TOP_BUILD)/views_late_spare/cordoba_mqa.lef \
+	  --same $(TOP_BUILD)/views_1ghz_spare/cordoba_mqa.lef --same $(TOP_BUILD)/views_base/cordoba_mqa.lef \
+	  > $(TOP_BUILD)/pin_table_spare.rst
+	grep "^pin table:" $(TOP_BUILD)/pin_table_spare.rst
+
 .DEFAULT_GOAL := $(SPARE_SAVED_GOAL)
