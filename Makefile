@@ -16,7 +16,8 @@ include tools/spare.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: help ci lock-bench early floorplan-check model signoff signoff-released views ir-total eco1-ir-total eco1-floorplan-check eco1-image checks-bad
+.PHONY: help ci lock-bench early floorplan-check model signoff signoff-released signoff-eco1 views ir-total eco1-ir-total eco1-floorplan-check eco1-image checks-bad
+.PHONY: spare-views spare-ir-total spare-floorplan-check spare-reach spare-reach-bad spare-images
 
 help:
 	@echo "make ci          the checks of every landing (README, Testing)"
@@ -24,7 +25,10 @@ help:
 	@echo "make signoff     every level from a clean checkout, then the sign-off command and the own checks"
 	@echo "make signoff-released  the sign-off runs and own checks of the released builds, after make signoff"
 	@echo "make views       the hand-off views of both levels in both outlines and the 1 GHz grade, once routed"
+	@echo "make signoff-eco1  the sign-off runs and own checks of the builds with engineering change 1, after make signoff"
+	@echo "make views       the hand-off views of both levels in both outlines and the 1 GHz grade, once routed"
 	@echo "make eco1-views  the hand-off views of the three builds with engineering change 1, once changed"
+	@echo "make spare-views the hand-off views of the three builds with spare cells, once built"
 
 # Checks of every landing
 ci:
@@ -113,6 +117,57 @@ eco1-image:
 # Floorplan targets of a changed slice
 eco1-floorplan-check:
 	openroad -python scripts/check_floorplan.py $(SLICE_RESULTS)_eco1/6_final.def $(SLICE_CONFIG)
+
+# Spare cells of release 1.3
+# Hand-off views of the three spare builds
+spare-views:
+	for outline in base late 1ghz; do $(MAKE) slice-spare-views SLICE_OUTLINE=$$outline || exit 1; done
+	for outline in base late 1ghz; do $(MAKE) top-spare-views TOP_OUTLINE=$$outline || exit 1; done
+	$(MAKE) spare-pin-table
+
+# Sums of the levels' own figures in the spare builds
+spare-ir-total:
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_spare_base/report.json \
+	  --top build/signoff/cordoba_mqa_spare_base/report.json --top-grid build/signoff/cordoba_mqa_spare_base/ir
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_spare_late/report.json \
+	  --top build/signoff/cordoba_mqa_spare_late/report.json --top-grid build/signoff/cordoba_mqa_spare_late/ir
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_1ghz_spare/report.json \
+	  --top build/signoff/cordoba_mqa_1ghz_spare/report.json --top-grid build/signoff/cordoba_mqa_1ghz_spare/ir
+
+# Floorplan targets of a spare slice
+spare-floorplan-check:
+	openroad -python scripts/check_floorplan.py $(SLICE_RESULTS)_spare/6_final.def $(SLICE_CONFIG)
+
+# Island reach, mix and ties of both levels of one build
+SPARE_REACH_SLICE_LEFS = $(foreach lef,$(SPARE_SLICE_LEFS),--lef $(lef))
+SPARE_REACH_TOP_LEFS = $(foreach lef,$(filter-out %/mqa_slice.lef,$(TOP_SPARE_LEFS)) \
+  $(SLICE_BUILD)/views_$(SLICE_OUTLINE)_spare/mqa_slice.lef,--lef $(lef))
+spare-reach:
+	openroad -python scripts/check_spare_reach.py $(SLICE_RESULTS)_spare/6_final.def $(SPARE_REACH_SLICE_LEFS)
+	openroad -python scripts/check_spare_reach.py $(TOP_BUILD)/results/asap7/cordoba_mqa/$(SLICE_OUTLINE)_spare/6_final.def \
+	  $(SPARE_REACH_TOP_LEFS)
+
+# The reach check on the base slice with one light island and, apart, one control island taken out
+spare-reach-bad:
+	mkdir -p build/spare
+	openroad -python scripts/drop_spare_island.py $(SLICE_RESULTS_BASE)/base_spare/6_final.def build/spare/drop_r0c1.def \
+	  --island r0c1 $(SPARE_REACH_SLICE_LEFS)
+	! openroad -python scripts/check_spare_reach.py build/spare/drop_r0c1.def $(SPARE_REACH_SLICE_LEFS) > build/spare/drop_r0c1.log 2>&1
+	grep "^island reach: FAIL reach: .* cells out of reach" build/spare/drop_r0c1.log
+	openroad -python scripts/drop_spare_island.py $(SLICE_RESULTS_BASE)/base_spare/6_final.def build/spare/drop_notice.def \
+	  --island notice $(SPARE_REACH_SLICE_LEFS)
+	! openroad -python scripts/check_spare_reach.py build/spare/drop_notice.def $(SPARE_REACH_SLICE_LEFS) > build/spare/drop_notice.log 2>&1
+	grep "^island reach: FAIL control notice: island missing" build/spare/drop_notice.log
+
+# Pictures of both levels of each build with the islands marked
+spare-images:
+	mkdir -p build/spare
+	for outline in base late 1ghz; do \
+	  $(PYTHON_EXE) scripts/spare_image.py $(SLICE_RESULTS_BASE)/$${outline}_spare/6_final.gds \
+	    $(SLICE_RESULTS_BASE)/$${outline}_spare/spare_report.txt build/spare/slice_$${outline}.png || exit 1; \
+	  $(PYTHON_EXE) scripts/spare_image.py $(TOP_BUILD)/results/asap7/cordoba_mqa/$${outline}_spare/6_final.gds \
+	    $(TOP_BUILD)/results/asap7/cordoba_mqa/$${outline}_spare/spare_report.txt build/spare/top_$${outline}.png || exit 1; \
+	done
 
 # Own checks on their bad inputs
 checks-bad: project-checks-bad top-check-bad top-views-bad liberty-flat-bad pin-table-bad flat-budgets-bad late-eq-bad bench-seeds-bad grade-paths-bad

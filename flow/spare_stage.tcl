@@ -85,8 +85,9 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(ROUTING_LAYER_ADJUSTMENT)
 }
-# Tie nets stay within a short hop of their pins: M1 to M3, and M4 where M3 is taken over an island
-set tie_top_layer 4
+# Tie nets stay on M1 to M5, clear of the top's reserved M7 tracks
+# The router takes M4, and at the top a few M5 hops, where M2 and M3 are taken over an island.
+set tie_top_layer 5
 global_route -start_incremental
 
 # Place each island's cells in the free sites that the plan gives

@@ -16,7 +16,8 @@ workload = "test=workload +period_ns=1.0"
 [frozen]
 start = "build/flow_top/results/asap7/cordoba_mqa/1ghz_eco1/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the spare stage only adds cells in free sites and routes their tie nets; filler cells, which it takes out and places again, are not counted by the placement item"
+except = ["spare_*_flop_*"]
+reason = "the spare stage only adds cells in free sites and routes their tie nets; filler cells, which it takes out and places again, are not counted by the placement item; the clock_tree item reads each spare flop as an added flop although its clock pin is tied low with its other inputs and no clock reaches it, and the tree's cells, places and sinks are otherwise unchanged"
 
 # Runs of engineering change 1, one for each case, beside the released bench's twelve runs, which are as many as a bench
 # may have. They run in the mutant and coverage checks, where each must pass with no mutant on, and in
