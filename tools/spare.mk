@@ -46,13 +46,14 @@ endef
 # Slice
 SPARE_SLICE_FROM  = $(SLICE_RESULTS_BASE)/$(SLICE_OUTLINE)_eco1
 SPARE_SLICE_TABLE = $(SPARE_BUILD)/slice_$(SLICE_OUTLINE)_islands.txt
+SPARE_SLICE_MOVES = $(wildcard flow/mqa_slice/spare_moves_$(SLICE_OUTLINE).txt)
 SPARE_SLICE_LEFS  = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 
 .PHONY: slice-spare slice-spare-plan slice-spare-views
 slice-spare-plan:
 	$(call spare_plan,$(SPARE_SLICE_FROM)/6_final.def,$(SPARE_SLICE_TABLE),$(SPARE_SLICE_LEFS),\
-	  --halo $(SPARE_HALO) --bound-pct $(call spare_bound,$(SLICE_OUTLINE)))
+	  --halo $(SPARE_HALO) --bound-pct $(call spare_bound,$(SLICE_OUTLINE)) $(addprefix --moves ,$(SPARE_SLICE_MOVES)))
 
 slice-spare: slice-spare-plan
 	@echo "slice: spare islands on the release 1.2 $(SLICE_OUTLINE) layout into $(SLICE_OUTLINE)_spare"
@@ -67,6 +68,7 @@ TOP_SPARE_FROM    = $(TOP_BUILD)/results/asap7/cordoba_mqa/$(TOP_OUTLINE)_eco1
 TOP_SPARE_RESULTS = $(TOP_BUILD)/results/asap7/cordoba_mqa/$(TOP_OUTLINE)_spare
 TOP_SPARE_SLICE   = $(SLICE_RESULTS_BASE)/$(TOP_OUTLINE)_spare
 TOP_SPARE_TABLE   = $(SPARE_BUILD)/top_$(TOP_OUTLINE)_islands.txt
+TOP_SPARE_MOVES   = $(wildcard flow/cordoba_mqa/spare_moves_$(TOP_OUTLINE).txt)
 TOP_SPARE_LEFS    = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(SLICE_BUILD)/views_$(TOP_OUTLINE)_eco1/mqa_slice.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef
 TOP_SPARE_SETTINGS = TOP_SLICE_VIEWS=$(SLICE_BUILD)/views_$(TOP_OUTLINE)_spare TOP_FINAL=$(TOP_SPARE_RESULTS) \
@@ -75,7 +77,8 @@ TOP_SPARE_SETTINGS = TOP_SLICE_VIEWS=$(SLICE_BUILD)/views_$(TOP_OUTLINE)_spare T
 
 .PHONY: top-spare top-spare-plan top-spare-views top-spare-flat
 top-spare-plan:
-	$(call spare_plan,$(TOP_SPARE_FROM)/6_final.def,$(TOP_SPARE_TABLE),$(TOP_SPARE_LEFS),--halo $(SPARE_HALO))
+	$(call spare_plan,$(TOP_SPARE_FROM)/6_final.def,$(TOP_SPARE_TABLE),$(TOP_SPARE_LEFS),--halo $(SPARE_HALO) \
+	  $(addprefix --moves ,$(TOP_SPARE_MOVES)))
 
 top-spare: top-spare-plan
 	@echo "top: spare islands on the release 1.2 $(TOP_OUTLINE) layout into $(TOP_OUTLINE)_spare, slice of $(TOP_SPARE_SLICE)"
