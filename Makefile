@@ -24,7 +24,6 @@ help:
 	@echo "make model       the Murphi models of the messages and the slot-store pipeline"
 	@echo "make signoff     every level from a clean checkout, then the sign-off command and the own checks"
 	@echo "make signoff-released  the sign-off runs and own checks of the released builds, after make signoff"
-	@echo "make views       the hand-off views of both levels in both outlines and the 1 GHz grade, once routed"
 	@echo "make signoff-eco1  the sign-off runs and own checks of the builds with engineering change 1, after make signoff"
 	@echo "make views       the hand-off views of both levels in both outlines and the 1 GHz grade, once routed"
 	@echo "make eco1-views  the hand-off views of the three builds with engineering change 1, once changed"
@@ -41,6 +40,10 @@ signoff:
 # Sign-off runs and own checks of the released builds, on the layouts that make signoff rebuilt
 signoff-released:
 	bash scripts/signoff_released.sh
+
+# Sign-off runs and own checks of the builds with engineering change 1, on the layouts that make signoff rebuilt
+signoff-eco1:
+	bash scripts/signoff_eco1.sh
 
 # Hand-off views of both levels in both outlines and the 1 GHz grade
 views:

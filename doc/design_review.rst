@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began
 (R1 to R9), again once the interface specification had been written
-(S1 to S6), and a third time when engineering change 1, the crossed-quote
-reject, was added to the plan (E1 to E3). Every row is a fault shown with a concrete case. The plan was
+(I1 to I6), and a third time when engineering change 1, the crossed-quote
+reject, was added to the plan (E1 to E3), and a fourth time when the spare
+cells of release 1.3 were added (S1 to S5). Every row is a fault shown with a concrete case. The plan was
 fixed in each case and no requirement was eased. A test marked planned does
 not exist yet.
 
@@ -46,7 +47,7 @@ not exist yet.
      - medium
      - ``entry{k}_ready`` comes from a slice register with no register in
        the top, and the entry register of the slice has a skid buffer for the
-       word still in the west port register (two words since S1).
+       word still in the west port register (two words since I1).
      - ``test=coalesce``
    * - R4
      - At overload level 1 with stale class-0 heads and no egress credit, a
@@ -109,14 +110,14 @@ not exist yet.
      - The head register is refilled from the word written in the same cycle
        whenever the macro holds no older word.
      - ``model/mqa_slot_pipeline.m``, ``test=queue``
-   * - S1
+   * - I1
      - The skid buffer of the entry stage held one word, so a stall of two
        cycles or more lost an entry already accepted at the pin.
      - high
      - Two skid words, and ``entry{k}_ready`` high only while the slice
        holds at most one entry word.
      - ``test=coalesce``
-   * - S2
+   * - I2
      - A shed notice carried the version of the queue word. After a
        replacement it named a superseded version, and the newest quote was
        dropped without a notice.
@@ -124,14 +125,14 @@ not exist yet.
      - A shed reads the bank with its pending clear, like a dispatch and
        including buffered writes, and the notice carries the newest version.
      - ``test=shed``, ``test=coalesce``, ``model/mqa_slot_pipeline.m``
-   * - S3
+   * - I3
      - The use of credits by resent words was not defined, so a replay could
        overflow the buffer of the matching engine or hang egress.
      - high
      - Every egress word, new or resent, spends one credit, and the engine
        returns one for every word it receives, discarded words included.
      - ``test=replay``, ``model/mqa_messages.m``
-   * - S4
+   * - I4
      - A global-route limit of two thirds on M7 leaves the free third
        scattered, so the buses of the chip find no continuous track over the
        block.
@@ -141,7 +142,7 @@ not exist yet.
        LEF.
      - ``scripts/check_floorplan.py`` on both outlines, and
        ``scripts/check_abstract_m7.py`` on the top's abstract of each
-   * - S5
+   * - I5
      - An AHB write in the first ``hclk`` cycle after ``hresetn`` rises met
        the slave still in its internal reset and was dropped with an OKAY
        response.
@@ -150,7 +151,7 @@ not exist yet.
        ``ahb_hreadyout`` stays low until the access is served after the
        reset ends.
      - ``test=reset_fabric``, ``test=reset_both``
-   * - S6
+   * - I6
      - A replacement for a pending slot with another priority class left the
        class of the slot undefined.
      - medium
@@ -193,3 +194,54 @@ not exist yet.
      - The scan shift simulation runs on each changed layout, and the new
        lengths and polarity are given to chip test in :doc:`integration`.
      - ``make eco1-checks`` on each outline
+   * - S1
+     - Engineering change 1 needed 101 cells, 38 of them inverters and 12
+       wide ORs, in the slice's south-west corner. Two or three islands
+       within 30 um hold about 50 cells with 6 inverters and no wide gate,
+       and the change closed only after threshold swaps on its worst path,
+       which metal cannot make. A uniform grid also puts few cells where
+       control changes land.
+     - high
+     - The plan states the class of change that the spares serve (about 15
+       gates and one or two flops in one region) and the changes that need
+       base layers. Control islands with a second flop and wide decode gates
+       stand beside the throttle's configuration and reject registers, the
+       slot store's outcome registers, the notice unit and the read mux.
+     - spare table in :doc:`integration`, ``make spare-reach`` on each build
+   * - S2
+     - The post-route timing stage swaps thresholds, sizes cells and inserts
+       delay cells. At the grade's top its 10 ps hold margin acts on the
+       +5.1 ps endpoint, so any run breaks the bounds of no resized and no
+       extra cell.
+     - high
+     - The timing stage does not run on the spare stage. Timing at every
+       level stays within 2 ps of release 1.2, and a move beyond that is
+       fixed by moving the island or its tie route.
+     - the before-and-after table of run 030
+   * - S3
+     - A spare flop on gate G's leaf clock, stitched between two flops of
+       another gate, makes two links across gated branches. Such links needed
+       4,152 hold buffers in the first full layout, and a metal-only change
+       can add none, so shift fails hold at the fast corner.
+     - high
+     - A used spare flop joins a chain directly after a flop on its own
+       gated clock, from an island near that gate's registers.
+     - the later change's scan shift simulation and shift-mode hold
+   * - S4
+     - The design's scan flop is SDFHx1 (1.35 x 0.27 um), so an island of
+       the first mix takes 2.1 um², not 1.6. Twenty islands take the base
+       slice from 51.92% to 52.13%, and 27 reach the 52.2% bound.
+     - low
+     - The mix is given by cell (1.750 um² a light island, 2.420 um² a
+       control island), and the count is derived from each layout before the
+       first run, within the room under the bound.
+     - ``make spare-floorplan-check`` on each spare slice
+   * - S5
+     - Hanging about 40 spare flops a slice on ungated leaves of the built
+       tree changes the tree and its skew, which the ``[frozen]`` table
+       keeps.
+     - low
+     - Spare flops stay tied and off the tree. The ``clock_tree`` item reads
+       them as added flops, and the configurations list them under
+       ``except`` with that reason.
+     - ``frozen`` and ``clocks`` of the spare configurations

@@ -697,7 +697,8 @@ Releases
 
 Every build of a release has the same function, so the 1 GHz grade stays a
 drop-in for the base outline. The crossed-quote reject (engineering change 1)
-is the only change of function between releases.
+is the only change of function between releases. Release 1.3 adds spare
+cells for later changes and keeps the function of 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -714,3 +715,6 @@ is the only change of function between releases.
    * - 1.2
      - the three builds of 1.1, each changed by an ECO
      - yes: notice kind 0
+   * - 1.3
+     - the three builds of 1.2 with spare cells in their base layers
+     - yes, as 1.2

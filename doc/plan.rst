@@ -818,6 +818,156 @@ at the top grow by one, and since every scan flop drives its chain from an
 inverting output, those four chains change output polarity. The lengths and
 polarity of the changed builds are given in :doc:`integration`.
 
+Spare cells: release 1.3
+------------------------
+
+Releases 1.0 to 1.2 hold no spare cells, so any later change of function
+needs new base layers. Release 1.3 has the function of release 1.2 and adds
+islands of spare cells at both levels of each build, so that a small change
+of this stepping can be made in metal and vias alone.
+
+Class of change
+^^^^^^^^^^^^^^^
+
+The spares serve a small control change: about 15 gates and one or two flops
+in one region, such as a configuration bit with its decode and read-back
+term gating a few existing signals. The following still need base layers:
+
+* a data-path change of the size of engineering change 1 (101 cells, 38 of
+  them inverters and 12 wide ORs, in one corner of the slice),
+* any change to the throttle's window loop or to a path within 30 ps of its
+  limit, since a metal-only change can neither place a cell nor change its
+  threshold.
+
+Islands
+^^^^^^^
+
+Control islands stand where control changes land. In a slice they sit
+beside the throttle's configuration registers (session limits and bucket
+length), the throttle's reject and crossed flops, the slot store's outcome
+registers, the notice unit's reject hand-off, the configuration write
+request and the configuration read mux. At the top they sit beside the
+register block's write decode and read-back registers, the merger's lane
+control and the egress credit logic.
+
+Light islands cover the rest of each level's standard-cell area. They stand
+on a diagonal grid of 26 um pitch, so that every standard cell has an island
+within 30 um along the rows and columns, with 4 um left for the move of a
+grid node onto free sites. In a slice this puts them in the west strip, the
+bank-mux columns, the channels beside the banks and queue macros and the
+south band. At the top they stand in the band between the slice rows and in
+the east column. A grid node over a macro, its halo or a channel is pulled
+to the cells that it serves, and a node that serves no cell alone is left
+out.
+
+``flow/spare_plan.py`` derives the places from each routed layout before the
+stage runs. An island goes into free sites only, within 5 um either side of
+its place in the two nearest rows. Rows stop at the macros' 1.08 um halos, so
+no island lies over a macro. The late outline's strip lies outside its die,
+and the tie nets stay on M1 to M5, so the top's reserved M7 tracks are never
+needed.
+
+Mix and area
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Cells
+     - Row length
+     - Area
+   * - Light
+     - two INVx1, two BUFx2, two NAND2x1, two NOR2x1, AND2x2, OR2x2,
+       AOI21x1, OAI21x1, AO22x1, XOR2x1, SDFHx1, TIELOx1, TIEHIx1 (17)
+     - 6.48 um
+     - 1.750 um²
+   * - Control
+     - a light island's cells, a second SDFHx1, AND4x1 and NOR4xp75 (20)
+     - 8.96 um
+     - 2.420 um²
+
+Every spare is LVT. The builds use RVT for most cells and LVT on their
+faster paths, and a metal-only change cannot swap a threshold, so the spares
+take the faster one. The spare flop is the scan flop family of the design
+(SDFHx1). The counts per level follow from each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Slice islands
+     - Slice cells
+     - Slice utilization
+     - Top islands
+     - Top cells
+   * - Base outline
+     - 18 light, 6 control
+     - 426 (46.0 um²)
+     - 51.92% to 52.14%
+     - 29 light, 4 control
+     - 573
+   * - Late outline
+     - 16 light, 6 control
+     - 392 (42.5 um²)
+     - 55.07% to 55.29%
+     - 31 light, 4 control
+     - 607
+   * - 1 GHz grade
+     - 16 light, 6 control
+     - 392 (42.5 um²)
+     - 51.89% to 52.09%
+     - 28 light, 4 control
+     - 556
+
+The base outline and the grade have 58 um² and 65 um² of room under the
+52.2% bound, and the late outline 181 um² under 56%. Die, outlines, pins and
+macros are as released, so the die cost does not change.
+
+Ties
+^^^^
+
+Each island has one tie-low cell, and every spare input of the island is
+tied to it, the flops' data, scan input, scan enable and clock included.
+Outputs are left open, and the tie-high cell's output is free for a later
+change. The spare flops therefore stay off the clock tree and out of the
+scan chains, so the tree, its skew and the chains of release 1.2 stand.
+Spares are named by island and function (``spare_r2c3_nand2_1``,
+``spare_throttle_reject_flop_2``), and each tie net is
+``spare_<island>_tie_low``.
+
+Layout
+^^^^^^
+
+``make slice-spare`` and ``make top-spare`` run ``flow/spare_stage.tcl`` on
+the release 1.2 routed database of each level (``<outline>_eco1``). It takes
+the filler cells out, places each island's cells at the sites of the plan
+with every start cell locked, connects the tie nets, routes them
+incrementally, fills the rows again, and writes a report of every cell and
+net. No start cell moves, changes size or changes threshold, and the
+post-route timing stage does not run, so timing at every level must stay
+within 2 ps of release 1.2. A move beyond that is fixed by moving the island
+or its tie route. The top gets its own islands the same way and is then
+merged with the spare slice of its build.
+
+Later use
+^^^^^^^^^
+
+A change made on release 1.3 uses only these spares and the start cells,
+and touches only metal and via layers. Its ``[frozen]`` table keeps
+``base_layers``, and its own targets bound the metal layers that it may
+change.
+
+* Take each gate from an island within reach of the logic that it joins,
+  and lift only the inputs that you use from the tie net.
+* Use the spares as they are: a metal-only change cannot swap a threshold
+  or a size.
+* A used spare flop takes the leaf net of the gated clock that its register
+  needs, from an island near that clock gate's registers, and joins a chain
+  directly after a flop on the same gated clock. A link between flops of
+  different clock gates needs hold delay in shift, which no metal-only change
+  can add.
+
 Verification
 ------------
 

@@ -239,7 +239,7 @@ Runs
        phase must pass without a hold. Without credit every requote must
        coalesce.
      - Coalescing and dispatch, Notices, Credits, Where requests meet
-     - R1, R3, R4, S1, S6
+     - R1, R3, R4, I1, I6
    * - ``queue``
      - Fills class 1 of slice 0 and class 0 of slice 3 to 128, then checks
        two class-full rejects, a coalesce into a full class and
@@ -265,7 +265,7 @@ Runs
        step one way to 0 or 3. The shed counters must match the shed
        notices after the contention rounds and at the natural level.
      - Overload and shedding, Notices, Overload level
-     - R4, S2
+     - R4, I2
    * - ``replay``
      - Requests before any word is sent, and with fewer than 512 sent. A
        replay that must go before an update waiting for a credit. Starts at
@@ -274,7 +274,7 @@ Runs
        during one, a request in traffic. Credits exhausted and restored, a
        replay from zero credit, and 300 extra credits of which 255 count.
      - Replay, Credits
-     - S3
+     - I3
    * - ``registers``
      - Reset value of every mapped register and of unmapped words, every
        unmapped word of each slice among them, writes to each of these
@@ -305,7 +305,7 @@ Runs
        ``hresetn`` rises must end OKAY and take effect. A cut write leaves
        the old or the new value, whole.
      - Clocks and resets, Register interface
-     - R5, S5
+     - R5, I5
    * - ``reset_both``
      - Both resets together at their minimum lengths from time zero, then
        36 rounds of both, ``rst_n`` alone and ``hresetn`` alone at minimum

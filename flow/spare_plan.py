@@ -60,6 +60,7 @@ parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--halo", type=float, required=True)
 parser.add_argument("--pitch", type=float, default=26.0)
 parser.add_argument("--bound-pct", type=float)
+parser.add_argument("--moves", help="island moves of this layout: lines of island, dx and dy in um, and a reason")
 args = parser.parse_args()
 
 # Read the routed level
@@ -211,6 +212,25 @@ def commit(placed):
         rows[index]["taken"].append((x, x + master_of(kind).getWidth()))
 
 
+# Moves of single islands, which keep a start path's timing within its bound where the router disturbs it
+moves = {}
+if args.moves:
+    for line in open(args.moves):
+        fields = line.split("#")[0].split()
+        if fields:
+            if len(fields) != 3:
+                fail(f"a move needs an island, dx and dy: {line.strip()}")
+            moves[fields[0]] = (int(round(float(fields[1]) * dbu)), int(round(float(fields[2]) * dbu)))
+    say(f"{len(moves)} island moves from {args.moves}")
+
+
+def moved(name, x, y):
+    dx, dy = moves.pop(name, (0, 0)) if name in moves else (0, 0)
+    if dx or dy:
+        say(f"island {name} moved by ({dx / dbu:+.2f}, {dy / dbu:+.2f}) um")
+    return x + dx, y + dy
+
+
 islands = []
 
 # Control islands beside their registers
@@ -226,7 +246,7 @@ for group, patterns in CONTROL_GROUPS[design]:
     mean_x = sum(x for x, y in members) / len(members)
     mean_y = sum(y for x, y in members) / len(members)
     anchor = min(members, key=lambda p: abs(p[0] - mean_x) + abs(p[1] - mean_y))
-    found = find_place(anchor[0], anchor[1], CONTROL_MIX, 12.0)
+    found = find_place(*moved(group, anchor[0], anchor[1]), CONTROL_MIX, 12.0)
     if found is None:
         fail(f"no free place within 12 um of the {group} registers")
     x, y, placed = found
@@ -274,7 +294,7 @@ for index in sorted(owners):
     if not on_rows:
         x = sum(c[1] for c in cells) // len(cells)
         y = sum(c[2] for c in cells) // len(cells)
-    found = find_place(x, y, LIGHT_MIX, 20.0)
+    found = find_place(*moved(f"r{row_number}c{column}", x, y), LIGHT_MIX, 20.0)
     if found is None:
         fail(f"no free place within 20 um of grid node r{row_number}c{column} at ({x / dbu:.2f}, {y / dbu:.2f}), serving {len(cells)} cells")
     px, py, placed = found
@@ -316,6 +336,9 @@ while True:
     for function, kind, x, y, orient, index in dropped["cells"]:
         rows[index]["taken"].remove((x, x + master_of(kind).getWidth()))
     say(f"light island {dropped['name']} serves no cell alone and is left out")
+
+if moves:
+    fail(f"moves name islands that the plan does not have: {' '.join(moves)}")
 
 # Figures against the bound
 added_area = sum(master_of(kind).getWidth() * master_of(kind).getHeight()

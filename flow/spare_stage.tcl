@@ -77,6 +77,23 @@ foreach net [signal_nets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Record each net's wiring by its length and extent, to find the nets that the router moves
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set box [$wire getBBox]
+  if {$box eq "NULL"} {
+    return [list [$wire getLength]]
+  }
+  list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set wires_before {}
+foreach net [signal_nets] {
+  dict set wires_before [$net getName] [wire_print $net]
+}
+
 # Open the incremental global route with the level's layers and adjustments
 if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
   source $::env(FASTROUTE_TCL)
@@ -207,6 +224,17 @@ if {[catch {detailed_route {*}$route_args} message]} {
   detailed_route {*}$route_args
 }
 
+# Find every net whose wiring the router changed
+set rerouted {}
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_print $net]} {
+    lappend rerouted $name
+  }
+}
+set neighbours [llength [lmap name $rerouted {expr {[string match spare_*_tie_low $name] ? [continue] : $name}}]]
+note "[llength $rerouted] nets with new wiring, $neighbours of them start nets that the router moved"
+
 # Find the highest layer of each tie net's wires
 proc wire_top_layer {net} {
   set top 0
@@ -297,7 +325,7 @@ puts $report "Cells off plan      $displaced"
 puts $report "Start cells moved   $moved"
 puts $report "Start cells resized $changed"
 puts $report "Start cells removed $removed (filler cells removed ahead of the stage and placed again: $fillers_removed)"
-puts $report "Nets routed         [llength $touched]"
+puts $report "Nets routed         [llength $rerouted], $neighbours of them start nets that the router moved"
 puts $report "Router violations   $route_violations"
 puts $report "Fully routed        [expr {$routed ? "yes" : "no"}]"
 puts $report "Antenna violations  $antenna_violations"
@@ -318,7 +346,7 @@ foreach name $added_cells {
 }
 puts $report ""
 puts $report "Nets routed"
-foreach name [lsort $touched] {
+foreach name [lsort $rerouted] {
   puts $report "  $name"
 }
 close $report

@@ -64,11 +64,20 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
 }
 
 # List the flops, macros aside
+# A spare flop whose clock pin a tie-low cell drives has no clock by design, and is counted apart.
 set flops {}
+set tied 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![get_property [$pin instance] is_macro]} {
-    dict set flops [get_full_name $pin] 1
+  if {[get_property [$pin instance] is_macro]} continue
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    incr tied
+    continue
   }
+  dict set flops [get_full_name $pin] 1
+}
+if {$tied > 0} {
+  puts "clock check: $tied spare flops with their clock tied low, left out"
 }
 if {[dict size $flops] == 0} {
   fail "the layout holds no flop"

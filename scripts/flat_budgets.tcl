@@ -108,7 +108,8 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     if {![regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} continue
+    # Tied spare flops have no clock and no arrival
+    if {![is_time $early] || ![is_time $late]} continue
     set sum [expr {$sum + ($early + $late) / 2.0}]
     incr count
   }

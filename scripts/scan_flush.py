@@ -198,6 +198,19 @@ class Design:
     def own_scan_flops(self, module_name):
         return {instance for master, instance, _ in self.modules[module_name]["instances"] if self.is_scan_flop(master)}
 
+    def tied_scan_flops(self, module_name):
+        """Scan flops whose clock, scan input and scan enable a tie-low cell drives: spares, off every chain."""
+        tied = set()
+        drivers = self.drivers[module_name]
+        connections = self.connections[module_name]
+        for master, instance, _ in self.modules[module_name]["instances"]:
+            if not self.is_scan_flop(master):
+                continue
+            sources = [drivers.get(connections[instance].get(pin)) for pin in ("CLK", "SI", "SE")]
+            if all(source is not None and source[0].startswith("TIELO") for source in sources):
+                tied.add(instance)
+        return tied
+
 
 def write_cell_models(folder, own_models):
     """Copy the platform's RVT cell models once for each threshold flavour at run time."""
@@ -323,7 +336,11 @@ def main():
         chains[index] = (length, inversions)
         chained.update(names)
         print(f"scan flush: chain {index} traced, {length} flops, {inversions} inversions", flush=True)
-    loose = design.own_scan_flops(arguments.top) - chained
+    tied = design.tied_scan_flops(arguments.top)
+    if tied:
+        print(f"scan flush: {len(tied)} spare scan flops with clock, scan input and scan enable tied low, on no chain",
+              flush=True)
+    loose = design.own_scan_flops(arguments.top) - chained - tied
     if loose:
         fail(f"{len(loose)} scan flops of {arguments.top} are on no chain, such as {sorted(loose)[0]}")
 

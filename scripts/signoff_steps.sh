@@ -1,5 +1,5 @@
 #!/bin/bash
-# Full rebuild and sign-off of the changed builds
+# Full rebuild, and sign-off of the spare builds
 
 cd "$(dirname "$0")/.."
 mkdir -p build/release
@@ -70,29 +70,43 @@ top_grade() {
   step top_1ghz_views make top-views TOP_OUTLINE=1ghz
 }
 
-# Engineering change 1 on the released slice of one outline, its views and its sign-off
+# Engineering change 1 on the released slice of one outline, and its views
 slice_eco1() {
   local outline=$1
-  local run=(signoff/mqa_slice_eco1.toml -D outline=$outline --out build/signoff/mqa_slice_eco1_$outline)
-  if [ "$outline" = 1ghz ]; then
-    run=(signoff/mqa_slice_1ghz_eco1.toml --out build/signoff/mqa_slice_1ghz_eco1)
-  fi
   step slice_${outline}_eco1 make slice-eco1-change slice-eco1-timing SLICE_OUTLINE=$outline
   step slice_${outline}_eco1_views make slice-eco1-views SLICE_OUTLINE=$outline
-  step slice_${outline}_eco1_signoff signoff run "${run[@]}" -j 6 $SIGNOFF_RECORD_SLICE
 }
 
-# The released top of one outline on the changed slice, flat timing, views and sign-off
+# The released top of one outline on the changed slice, and its views
 top_eco1() {
   local outline=$1
-  local run=(signoff/cordoba_mqa_eco1.toml -D outline=$outline --out build/signoff/cordoba_mqa_eco1_$outline)
-  if [ "$outline" = 1ghz ]; then
-    run=(signoff/cordoba_mqa_1ghz_eco1.toml --out build/signoff/cordoba_mqa_1ghz_eco1)
-  fi
   step top_${outline}_eco1 make top-eco1 TOP_OUTLINE=$outline
-  step top_${outline}_eco1_flat make top-eco1-flat TOP_OUTLINE=$outline
   step top_${outline}_eco1_views make top-eco1-views TOP_OUTLINE=$outline
-  step top_${outline}_eco1_signoff signoff run "${run[@]}" -j 6 $SIGNOFF_RECORD_TOP
+}
+
+# Spare islands on the changed slice of one outline, its views and its sign-off
+slice_spare() {
+  local outline=$1
+  local run=(signoff/mqa_slice_spare.toml -D outline=$outline --out build/signoff/mqa_slice_spare_$outline)
+  if [ "$outline" = 1ghz ]; then
+    run=(signoff/mqa_slice_1ghz_spare.toml --out build/signoff/mqa_slice_1ghz_spare)
+  fi
+  step slice_${outline}_spare make slice-spare SLICE_OUTLINE=$outline
+  step slice_${outline}_spare_views make slice-spare-views SLICE_OUTLINE=$outline
+  step slice_${outline}_spare_signoff signoff run "${run[@]}" -j 6 $SIGNOFF_RECORD_SLICE
+}
+
+# Spare islands on the changed top of one outline, merged with the spare slice, flat timing, views and sign-off
+top_spare() {
+  local outline=$1
+  local run=(signoff/cordoba_mqa_spare.toml -D outline=$outline --out build/signoff/cordoba_mqa_spare_$outline)
+  if [ "$outline" = 1ghz ]; then
+    run=(signoff/cordoba_mqa_1ghz_spare.toml --out build/signoff/cordoba_mqa_1ghz_spare)
+  fi
+  step top_${outline}_spare make top-spare TOP_OUTLINE=$outline
+  step top_${outline}_spare_flat make top-spare-flat TOP_OUTLINE=$outline
+  step top_${outline}_spare_views make top-spare-views TOP_OUTLINE=$outline
+  step top_${outline}_spare_signoff signoff run "${run[@]}" -j 6 $SIGNOFF_RECORD_TOP
 }
 
 # Both outlines and the grade side by side, each level after the one below it
@@ -108,9 +122,7 @@ top_grade >> build/release/outline_1ghz.out 2>&1 &
 wait
 cat build/release/outline_base.out build/release/outline_late.out build/release/outline_1ghz.out
 
-# Engineering change 1 on the three released builds, side by side
-# SIGNOFF_RECORD_SLICE=--record or SIGNOFF_RECORD_TOP=--record in the environment records that level's figures of the
-# changed builds in runs/signoff.csv, for their first whole runs., after the patched sources and the syntheses
+# Engineering change 1 on the three released builds, side by side, after the patched sources and the syntheses
 # that they share
 step eco1_sources make eco1-sources
 step eco1_synth make eco1-slice-synth eco1-cone
@@ -121,15 +133,27 @@ done
 wait
 cat build/release/eco1_base.out build/release/eco1_late.out build/release/eco1_1ghz.out
 
-# Own checks of the changed builds
-step eco1_pin_table make eco1-pin-table
-step eco1_four_state_reset make eco1-four-state-reset
-step eco1_bench_seeds make eco1-bench-seeds
+# Spare islands on the three changed builds, side by side, with their sign-off runs
+# SIGNOFF_RECORD_SLICE=--record or SIGNOFF_RECORD_TOP=--record in the environment records that level's figures in
+# runs/signoff.csv, for first whole runs.
 for outline in base late 1ghz; do
-  step eco1_checks_$outline make eco1-checks CHECK_OUTLINE=$outline
-  step eco1_floorplan_$outline make eco1-floorplan-check SLICE_OUTLINE=$outline
+  { slice_spare $outline; top_spare $outline; } > build/release/spare_$outline.out 2>&1 &
 done
-step eco1_ir_total make eco1-ir-total
+wait
+cat build/release/spare_base.out build/release/spare_late.out build/release/spare_1ghz.out
+
+# Own checks of the spare builds, whose function is that of engineering change 1
+step spare_pin_table make spare-pin-table
+step four_state_reset make eco1-four-state-reset
+step bench_seeds make eco1-bench-seeds
+for outline in base late 1ghz; do
+  step spare_checks_$outline make spare-checks CHECK_OUTLINE=$outline
+  step spare_floorplan_$outline make spare-floorplan-check SLICE_OUTLINE=$outline
+  step spare_reach_$outline make spare-reach SLICE_OUTLINE=$outline
+done
+step spare_reach_bad make spare-reach-bad
+step spare_images make spare-images
+step spare_ir_total make spare-ir-total
 
 failures=$(awk '$2 == "FAIL" { print $1 }' "$results" | tr '\n' ' ')
 passed=$(grep -c " PASS$" "$results")

@@ -1,8 +1,9 @@
 # Bounds of the top's spare stage in the base outline, derived in the run record from the island plan
+# cells_added counts the islands' cells less their tie-high cells, whose outputs are open
 [[goal]]
 figure = "cells_added"
-min = 573
-max = 573
+min = 540
+max = 540
 
 [[goal]]
 figure = "cells_removed"

@@ -1,8 +1,9 @@
 # Bounds of the top's spare stage in the late outline, derived in the run record from the island plan
+# cells_added counts the islands' cells less their tie-high cells, whose outputs are open
 [[goal]]
 figure = "cells_added"
-min = 607
-max = 607
+min = 572
+max = 572
 
 [[goal]]
 figure = "cells_removed"

@@ -1,8 +1,9 @@
 # Bounds of the slice's spare stage in the 1 GHz grade, derived in the run record from the island plan
+# cells_added counts the islands' cells less their tie-high cells, whose outputs are open
 [[goal]]
 figure = "cells_added"
-min = 392
-max = 392
+min = 370
+max = 370
 
 [[goal]]
 figure = "cells_removed"

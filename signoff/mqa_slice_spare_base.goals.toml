@@ -1,8 +1,9 @@
 # Bounds of the slice's spare stage in the base outline, derived in the run record from the island plan
+# cells_added counts the islands' cells less their tie-high cells, whose outputs are open
 [[goal]]
 figure = "cells_added"
-min = 426
-max = 426
+min = 402
+max = 402
 
 [[goal]]
 figure = "cells_removed"
