@@ -17,7 +17,7 @@ include tools/spare.mk
 SIGNOFF_OUT := build/signoff_runs
 
 .PHONY: help ci lock-bench early floorplan-check model signoff signoff-released signoff-eco1 views ir-total eco1-ir-total eco1-floorplan-check eco1-image checks-bad
-.PHONY: spare-views spare-ir-total spare-floorplan-check spare-reach spare-reach-bad spare-images
+.PHONY: spare-views spare-ir-total spare-floorplan-check spare-reach spare-reach-bad spare-images spare-table
 
 help:
 	@echo "make ci          the checks of every landing (README, Testing)"
@@ -161,6 +161,10 @@ spare-reach-bad:
 	  --island notice $(SPARE_REACH_SLICE_LEFS)
 	! openroad -python scripts/check_spare_reach.py build/spare/drop_notice.def $(SPARE_REACH_SLICE_LEFS) > build/spare/drop_notice.log 2>&1
 	grep "^island reach: FAIL control notice: island missing" build/spare/drop_notice.log
+
+# Island tables of the integration notes, from the spare stage's reports
+spare-table:
+	python3 scripts/spare_table.py > doc/spare_islands.rst
 
 # Pictures of both levels of each build with the islands marked
 spare-images:

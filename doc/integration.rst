@@ -1068,6 +1068,95 @@ The figures of the changed builds, from the sign-off runs of runs 028 and
      - +38.3 and +13.3 ps
      - +37.5 and +8.8 ps
 
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 has the function of release 1.2 and adds islands of spare cells
+to the base layers of each level of all three builds, so that a later small
+change can be made in metal and vias alone. You take the new views and GDS
+of each build (``build/flow_slice/views_*_spare`` and
+``build/flow_top/views_*_spare``), and keep everything else.
+
+What stays at the chip:
+
+* the die, every pin on the same layer and at the same place (``make
+  spare-pin-table`` holds the abstracts to the base outline's pins), the
+  routing layers, the 46 reserved M7 groups, the bumps and supply points;
+* the clocks, resets and timing views: every slack at each level and in flat
+  timing lies within 2 ps of release 1.2 (see the figures below);
+* the scan chains: no spare flop is on a chain, so lengths and polarity are
+  those of release 1.2 (`Engineering change 1 (release 1.2)`_).
+
+Islands
+^^^^^^^
+
+Each island holds one tie-low cell, one tie-high cell and the spare gates
+below, all LVT. Every spare input is tied to the island's tie-low net
+``spare_<island>_tie_low``, and every output is open. Cells are named
+``spare_<island>_<function>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells of island ``<island>``
+   * - light
+     - ``tielo``, ``tiehi``, ``inv_1``, ``inv_2`` (INVx1), ``buf_1``,
+       ``buf_2`` (BUFx2), ``nand2_1``, ``nand2_2``, ``nor2_1``, ``nor2_2``,
+       ``and2_1`` (AND2x2), ``or2_1`` (OR2x2), ``aoi21_1``, ``oai21_1``,
+       ``ao22_1``, ``xor2_1``, ``flop_1`` (SDFHx1)
+   * - control
+     - a light island's cells, ``flop_2`` (SDFHx1), ``and4_1`` (AND4x1)
+       and ``nor4_1`` (NOR4xp75)
+
+Control islands stand beside the registers where control changes land. In a
+slice these are ``throttle_config`` (session limits and bucket length),
+``throttle_reject`` (reject and crossed flops), ``slot_outcome`` (outcome
+event registers), ``notice`` (reject hand-off), ``config_write`` (write
+request) and ``config_read`` (read mux). At the top they are
+``registers_write``, ``registers_read``, ``merger`` (lane control) and
+``egress_credit``. Light islands are named by their grid row and column
+(``r2c3``), or ``x<n>`` where one was added to close a gap. Every standard
+cell of a level has a spare cell within 30 um along the rows and columns
+(``make spare-reach``).
+
+.. figure:: images/slice_spare_base.png
+   :width: 100%
+
+   Slice of the base outline, spare islands marked (control red, light blue).
+
+.. figure:: images/top_spare_base.png
+   :width: 100%
+
+   Top of the base outline, the top's own islands marked. ``make
+   spare-images`` draws both levels of all three builds.
+
+.. include:: spare_islands.rst
+
+Using the spares
+^^^^^^^^^^^^^^^^
+
+The spares serve a small control change: about 15 gates and one or two
+flops in one region, such as a configuration bit with its decode and
+read-back term gating a few signals. A data-path change of the size of
+engineering change 1, a change to the throttle's window loop, and a change
+on a path within 30 ps of its limit need new base layers.
+
+A metal-only change on release 1.3 follows these rules:
+
+* It changes metal and via layers only: M1 to M6 inside a slice, and M1 to
+  M7 at the top outside the reserved M7 groups. Its ``[frozen]`` table keeps
+  ``base_layers``.
+* It uses the spares as placed. No cell moves, and no threshold or size
+  changes.
+* It lifts only the inputs that it uses from their tie net, and ties an
+  unused input of a used gate to the island's tie-low or tie-high cell.
+* A used spare flop takes the leaf net of the gated clock that its register
+  needs, from an island near that clock gate's registers, and joins a chain
+  directly after a flop on the same gated clock. A link between flops of
+  different clock gates needs hold delay in shift, which a metal-only change
+  cannot add.
+
 Refreshing the figures
 ----------------------
 
@@ -1097,5 +1186,7 @@ the views.
      - ``DIE_AREA`` and ``CORE_AREA`` of ``flow/cordoba_mqa/config*.mk`` and ``flow/mqa_slice/config*.mk``
    * - Reserved M7 groups, supply pins
      - ``make top-views`` (``check_abstract_m7.py`` and ``top_abstract.py``), and ``make top-check`` for the track share
+   * - Island tables and pictures of the spare builds
+     - ``make spare-table`` and ``make spare-images``
    * - Sign-off view checks, DRC windows
      - ``report.json`` of each whole sign-off run in ``build/signoff/``

@@ -66,6 +66,16 @@ bench_step slice_1ghz_eco1_bench mqa_slice_1ghz_eco1
 bench_step top_1ghz_eco1_bench cordoba_mqa_1ghz_eco1
 collect
 
+# Spare configurations: they run the bench of engineering change 1 above, so only their own reading is checked here
+config_step() {
+  step_background "$1" signoff run "signoff/$2.toml" --only lock,design --out "build/ci/signoff_$1"
+}
+config_step slice_spare_config mqa_slice_spare
+config_step top_spare_config cordoba_mqa_spare
+config_step slice_1ghz_spare_config mqa_slice_1ghz_spare
+config_step top_1ghz_spare_config cordoba_mqa_1ghz_spare
+collect
+
 # Bench at more seeds and from random start states
 step bench_seeds make bench-seeds
 
@@ -97,6 +107,10 @@ step slice_eco1_early signoff run signoff/mqa_slice_eco1.toml --early build/flow
   --out build/ci/signoff_slice_eco1_early
 step top_eco1_early signoff run signoff/cordoba_mqa_eco1.toml --early build/flow_top/synth_base/cordoba_mqa.v \
   --out build/ci/signoff_top_eco1_early
+step slice_spare_early signoff run signoff/mqa_slice_spare.toml --early build/flow_slice/eco1/synth/mqa_slice.v \
+  --out build/ci/signoff_slice_spare_early
+step top_spare_early signoff run signoff/cordoba_mqa_spare.toml --early build/flow_top/synth_base/cordoba_mqa.v \
+  --out build/ci/signoff_top_spare_early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
