@@ -155,6 +155,21 @@ mqa_slice_1ghz_eco1,setup_slack_ns,0.054796
 mqa_slice_1ghz_eco1,synth_cells,19903
 mqa_slice_1ghz_eco1,timed_endpoints,26610
 mqa_slice_1ghz_eco1,wire_length_um,256670
+mqa_slice_1ghz_spare,bench_egress_updates_per_cycle,1
+mqa_slice_1ghz_spare,bench_entry_to_egress_cycles,9
+mqa_slice_1ghz_spare,bench_single_port_updates_per_cycle,1
+mqa_slice_1ghz_spare,cell_area_um2,3972.44
+mqa_slice_1ghz_spare,core_area_um2,20802.3
+mqa_slice_1ghz_spare,die_area_um2,21450
+mqa_slice_1ghz_spare,excepted_endpoints,0
+mqa_slice_1ghz_spare,exceptions,4
+mqa_slice_1ghz_spare,hold_slack_ns,0.00851
+mqa_slice_1ghz_spare,period_ns,1
+mqa_slice_1ghz_spare,power_mw,56.3049
+mqa_slice_1ghz_spare,setup_slack_ns,0.054796
+mqa_slice_1ghz_spare,synth_cells,19903
+mqa_slice_1ghz_spare,timed_endpoints,26610
+mqa_slice_1ghz_spare,wire_length_um,256889
 mqa_slice_eco1-base,bench_egress_updates_per_cycle,1
 mqa_slice_eco1-base,bench_entry_to_egress_cycles,9
 mqa_slice_eco1-base,bench_single_port_updates_per_cycle,1
@@ -185,3 +200,33 @@ mqa_slice_eco1-late,setup_slack_ns,0.058501
 mqa_slice_eco1-late,synth_cells,19635
 mqa_slice_eco1-late,timed_endpoints,26610
 mqa_slice_eco1-late,wire_length_um,255996
+mqa_slice_spare-base,bench_egress_updates_per_cycle,1
+mqa_slice_spare-base,bench_entry_to_egress_cycles,9
+mqa_slice_spare-base,bench_single_port_updates_per_cycle,1
+mqa_slice_spare-base,cell_area_um2,3982.18
+mqa_slice_spare-base,core_area_um2,20802.3
+mqa_slice_spare-base,die_area_um2,21450
+mqa_slice_spare-base,excepted_endpoints,0
+mqa_slice_spare-base,exceptions,4
+mqa_slice_spare-base,hold_slack_ns,0.010658
+mqa_slice_spare-base,period_ns,1.176
+mqa_slice_spare-base,power_mw,51.0468
+mqa_slice_spare-base,setup_slack_ns,0.048295
+mqa_slice_spare-base,synth_cells,19635
+mqa_slice_spare-base,timed_endpoints,26610
+mqa_slice_spare-base,wire_length_um,255201
+mqa_slice_spare-late,bench_egress_updates_per_cycle,1
+mqa_slice_spare-late,bench_entry_to_egress_cycles,9
+mqa_slice_spare-late,bench_single_port_updates_per_cycle,1
+mqa_slice_spare-late,cell_area_um2,3948.45
+mqa_slice_spare-late,core_area_um2,19549.2
+mqa_slice_spare-late,die_area_um2,20182.3
+mqa_slice_spare-late,excepted_endpoints,0
+mqa_slice_spare-late,exceptions,4
+mqa_slice_spare-late,hold_slack_ns,0.004334
+mqa_slice_spare-late,period_ns,1.176
+mqa_slice_spare-late,power_mw,50.743
+mqa_slice_spare-late,setup_slack_ns,0.058295
+mqa_slice_spare-late,synth_cells,19635
+mqa_slice_spare-late,timed_endpoints,26610
+mqa_slice_spare-late,wire_length_um,256202
