@@ -900,3 +900,32 @@ the repository, and every run was built and run on it at seed 1.
      - fails, crossed entries without a notice
    * - the other eleven released runs
      - pass, since they offer no crossed entry
+
+Spare cells
+-----------
+
+Release 1.3 keeps the function of release 1.2, so its four sign-off
+configurations run the RTL and bench of engineering change 1 from
+``build/eco1/src``, with the second bench of the change's runs. The spare
+cells add no function: every spare input is tied low and every output is
+open, so the equivalence and RTL checks compare the spare netlists with the
+synthesis and RTL of release 1.2, and the gate-level runs pass on them.
+
+The project's own checks of the layout read the spares as follows.
+
+* ``make spare-reach`` reads each level's final layout and fails where a
+  standard cell has no spare cell within 30 um along the rows and columns,
+  where a control island is missing or stands more than 10 um from the
+  registers that it serves, where an island does not hold its mix in LVT, or
+  where a spare input is not on its island's tie-low net or a spare output
+  drives a net. ``make spare-reach-bad`` takes one light island (``r0c1``)
+  out of the base slice, which leaves 26 cells out of reach, and apart from
+  it the ``notice`` control island, and the check fails on both.
+* The scan flush through every chain counts apart the scan flops whose
+  clock, scan input and scan enable a tie-low cell drives, and still fails
+  on any other flop that is on no chain. The clock check and the flat budget
+  check leave out flops whose clock pin a tie-low cell drives.
+
+No bad input was written for the spare exemptions of the scan flush and the
+clock check: a functional flop whose clock and scan pins are all tied low
+would pass them.

@@ -147,6 +147,72 @@ The bounds of each outline stand in ``signoff/mqa_slice_spare_<outline>.goals.to
 and ``signoff/cordoba_mqa_spare_<outline>.goals.toml``, which the spare
 configurations include.
 
+What the stage placed and routed
+--------------------------------
+
+``make slice-spare`` and ``make top-spare`` run ``flow/spare_stage.tcl`` on
+the release 1.2 database of each level. Each run took under 10 s on 4
+threads, and the final report and GDS merge after it under a minute at the
+slice and about 3 minutes at the top. The figures are from the stage reports
+of the layouts that were signed off. The reports of the base and grade
+slices and of the base and grade tops were written before the stage listed
+the start nets that the router moved. The clean-checkout rebuild of run 031
+made the same layouts, byte for byte, and its reports list them for every
+level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and build
+     - Islands
+     - Cells placed
+     - Tie nets, by top layer
+     - Cells off plan, start cells moved, resized, removed
+     - Router and antenna violations
+   * - Slice, base
+     - 18 light, 6 control
+     - 426
+     - 24: M3 3, M4 21
+     - 0, 0, 0, 0
+     - 0, 0
+   * - Slice, late
+     - 16 light, 6 control
+     - 392
+     - 22: M3 2, M4 20
+     - 0, 0, 0, 0
+     - 0, 0
+   * - Slice, grade
+     - 16 light, 6 control
+     - 392
+     - 22: M3 3, M4 19
+     - 0, 0, 0, 0
+     - 0, 0
+   * - Top, base
+     - 29 light, 4 control
+     - 573
+     - 33: M3 12, M4 19, M5 2
+     - 0, 0, 0, 0
+     - 0, 0
+   * - Top, late
+     - 31 light, 4 control
+     - 607
+     - 35: M3 6, M4 27, M5 2
+     - 0, 0, 0, 0
+     - 0, 0
+   * - Top, grade
+     - 28 light, 4 control
+     - 556
+     - 32: M3 6, M4 26
+     - 0, 0, 0, 0
+     - 0, 0
+
+Each stage took out the filler cells (48,708 in the base slice, 85,000 in
+the base top), placed every spare on the sites of the plan with every start
+cell locked, connected 32 inputs of each light island and 44 of each
+control island to its tie-low cell, routed the tie nets incrementally, and
+filled the rows again. The floorplan check reads 52.1%, 55.3% and 52.1% for
+the three spare slices (51.8 to 52.2%, at most 56% and 51.8 to 52.2%).
+
 First stage runs on the slices
 ------------------------------
 
@@ -166,3 +232,167 @@ M3 turned every wire of the start layout above M3 into a violation (67,548).
 Every tie net now routes with the level's layers. The stage fails above M4,
 and the report gives each net's top layer. An island's tie net spans about
 6.5 um of two rows, so an M4 hop stays within the island.
+
+The first top runs stopped on a third finding: two tie nets of the base top
+and two of the late top reached M5. The stage's layer bound was then set to
+M5 at both levels (the slices' tie nets stay on M3 and M4). M5 lies under the
+top's M7 and the slices' M6 supply straps, so the top's reserved M7 tracks
+are still never needed.
+
+Sign-off findings and what settled them
+---------------------------------------
+
+The first whole runs of the three slices passed every check but two:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed, 81 s
+           fail clock_tree: 30 changes: spare_config_read_flop_1 (added), spare_config_read_flop_2 (added), ...
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail cells_added/min: 402 (at least 426)
+
+The ``clock_tree`` item reads each spare flop as a flop added to the tree,
+although its clock pin is tied low with its other inputs and no clock
+reaches it. This is the finding that the review foresaw (S5). The spare
+flops are listed under the ``[frozen]`` table's ``except`` with that reason,
+and stay off the tree. ``cells_added`` counts 402, the plan's 426 cells less
+the 24 tie-high cells, whose outputs are open and which the figure leaves
+out. Each bound was restated as the plan's cells less its tie-high cells
+(slice 402 / 370 / 370, top 540 / 572 / 524), still exact.
+
+The project's own checks met the tied spare flops too. The scan flush
+refused 30 scan flops on no chain, the clock check refused 30 flops with no
+clock, and the flat budget check stopped on a register with no clock
+arrival. Each now counts apart, and prints, the flops whose clock (and, for
+the flush, scan input and scan enable) a tie-low cell drives. Any other flop
+off a chain or without a clock still fails.
+
+The late outline's slice lost 2.47 ps of setup at the slow corner (58.50 to
+56.03 ps) and its flat timing 2.27 ps (38.27 to 36.00 ps), on
+``u_slice2/u_entry.out_data[0]`` to ``u_slice2/u_throttle.out_crossed``:
+
+.. code-block:: text
+
+        1    4.91   70.02   58.13 1433.18 ^ u_slice2/eco1_cone193/Y (AND3x1_ASAP7_75t_L)     release 1.2
+        1    5.17   72.96   59.49 1434.58 ^ u_slice2/eco1_cone193/Y (AND3x1_ASAP7_75t_L)     first spare run
+                        -42.91 1473.71   library setup time                                   release 1.2
+                        -43.58 1473.04   library setup time                                   first spare run
+
+The throttle's reject island stood in the row of the crossed flop, across
+the route of its data net, and the router took that net round the island.
+``flow/mqa_slice/spare_moves_late.txt`` moves the island 4 um south, and
+the plan reads it. The net then kept its wires, and flat setup came back to
+38.22 ps. No other slack of any level moved by more than 1.4 ps.
+
+Frozen figures against the bounds
+---------------------------------
+
+.. list-table:: ``frozen`` and ``goals`` of the whole sign-off runs
+   :header-rows: 1
+
+   * - Level and build
+     - ``cells_added`` (bound)
+     - removed, moved, resized (bound 0)
+     - ``nets_rerouted`` (bound)
+   * - Slice, base
+     - 402 (402)
+     - 0, 0, 0
+     - 50 (120)
+   * - Slice, late
+     - 370 (370)
+     - 0, 0, 0
+     - 55 (110)
+   * - Slice, grade
+     - 370 (370)
+     - 0, 0, 0
+     - 49 (110)
+   * - Top, base
+     - 540 (540)
+     - 0, 0, 0
+     - 102 (165)
+
+The stage's own report counts fewer moved nets than the sign-off command
+(41 against 55 in the late slice), since it tells a net's wiring only by its
+length and extent.
+
+Timing before and after
+-----------------------
+
+Release 1.2 figures are those of its clean-checkout run (run 029). Slice
+figures come from the whole sign-off runs, flat figures from ``make
+top-spare-flat``. Every figure is the worst slack in ps.
+
+.. list-table:: Slices, release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Late
+     - Grade
+   * - func setup SS
+     - 48.28 / 48.29
+     - 58.50 / 58.30
+     - 54.80 / 54.80
+   * - func setup TT
+     - 240.57 / 240.71
+     - 230.73 / 229.70
+     - 107.81 / 107.79
+   * - func setup FF
+     - 271.02 / 271.02
+     - 264.59 / 264.55
+     - 128.32 / 128.43
+   * - func hold SS
+     - 25.21 / 26.28
+     - 23.30 / 22.99
+     - 25.39 / 25.39
+   * - func hold TT
+     - 18.59 / 18.46
+     - 12.83 / 13.87
+     - 15.21 / 15.21
+   * - func hold FF
+     - 10.67 / 10.66
+     - 4.29 / 4.33
+     - 8.51 / 8.51
+   * - shift setup SS
+     - 4741.46 / 4742.52
+     - 4714.34 / 4714.03
+     - 4750.49 / 4749.12
+   * - shift hold, every corner
+     - as func
+     - as func
+     - as func
+   * - largest move
+     - 1.08
+     - 1.04
+     - 1.37
+
+.. list-table:: Flat timing, release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Late
+     - Grade
+   * - func setup SS
+     - 18.81 / 18.79
+     - 38.27 / 38.22
+     - 37.53 / 37.54
+   * - func hold SS
+     - 24.28 / 24.28
+     - 28.17 / 28.17
+     - 25.14 / 25.14
+   * - func hold FF
+     - 9.45 / 9.45
+     - 13.27 / 13.27
+     - 8.82 / 8.81
+   * - shift setup SS
+     - 6984.99 / 6984.99
+     - 6874.22 / 6874.22
+     - 6909.68 / 6909.68
+   * - shift hold SS and FF
+     - as func
+     - as func
+     - as func
+
+``make flat-budgets`` passed in both modes at both corners in all three
+builds.
