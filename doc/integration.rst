@@ -1133,6 +1133,45 @@ cell of a level has a spare cell within 30 um along the rows and columns
 
 .. include:: spare_islands.rst
 
+The figures of the spare builds, from the sign-off runs of runs 030 and
+031, with release 1.2 in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base outline
+     - Late-change outline
+     - 1 GHz grade
+   * - Spare cells, slice and top
+     - 426 and 573
+     - 392 and 607
+     - 392 and 556
+   * - Slice utilization
+     - 52.1% (51.9%)
+     - 55.3% (55.1%)
+     - 52.1% (51.9%)
+   * - Slice power of the workload (TT)
+     - 51.05 mW (51.05)
+     - 50.74 mW (50.74)
+     - 56.30 mW (56.30)
+   * - Top power of the workload (TT)
+     - 227.5 mW (227.5)
+     - 226.2 mW (226.2)
+     - 250.0 mW (250.0)
+   * - Slice setup and hold at sign-off
+     - +48.3 and +10.7 ps (+48.3, +10.7)
+     - +58.3 and +4.3 ps (+58.5, +4.3)
+     - +54.8 and +8.5 ps (+54.8, +8.5)
+   * - Top setup and hold at sign-off
+     - +101.8 and +11.6 ps (+101.4, +11.6)
+     - +119.5 and +14.3 ps (+119.5, +14.3)
+     - +88.0 and +5.1 ps (+87.8, +5.1)
+   * - Flat setup and hold (``make top-spare-flat``)
+     - +18.8 and +9.5 ps (+18.8, +9.5)
+     - +38.2 and +13.3 ps (+38.3, +13.3)
+     - +37.5 and +8.8 ps (+37.5, +8.8)
+
 Using the spares
 ^^^^^^^^^^^^^^^^
 

@@ -476,3 +476,25 @@ that decided something is named in the first column.
      - 0
      - as run 028
      - release 1.2; 66 of 66 steps passed, released layouts equal byte for byte
+   * - `030 <030_spare_cells.rst>`_
+     - 2026-12-27
+     - spare islands on the release 1.2 layouts of both levels, both outlines and the grade
+     - spare stage (no timing ECO), whole sign-off of each slice
+     - slice +48.3 / +58.3 / +54.8, flat +18.8 / +38.2 / +37.5
+     - 0
+     - slice +10.7 / +4.3 / +8.5, flat +9.5 / +13.3 / +8.8
+     - 0
+     - 0
+     - 426 / 392 / 392 slice spares, 52.1% / 55.3% / 52.1%
+     - islands derived from each layout; slices SIGNOFF PASS, every slack within 1.4 ps of release 1.2
+   * - `031 <031_release_1_3.rst>`_
+     - 2026-12-27
+     - the released layouts, the change 1 builds and the three spare builds, clean checkout of ``916f560``, then ``--release`` for each spare configuration
+     - ``make signoff`` and release runs
+     - as run 030; top +101.8 / +119.5 / +88.0
+     - 0
+     - as run 030; top +11.6 / +14.3 / +5.1
+     - 0
+     - 0
+     - 573 / 607 / 556 top spares
+     - release 1.3; 83 of 83 steps passed, earlier layouts equal byte for byte

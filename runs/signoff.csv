@@ -63,6 +63,22 @@ cordoba_mqa_1ghz_eco1,setup_slack_ns,0.087754
 cordoba_mqa_1ghz_eco1,synth_cells,15476
 cordoba_mqa_1ghz_eco1,timed_endpoints,32828
 cordoba_mqa_1ghz_eco1,wire_length_um,511206
+cordoba_mqa_1ghz_spare,bench_egress_updates_per_cycle,1
+cordoba_mqa_1ghz_spare,bench_entry_to_egress_cycles,9
+cordoba_mqa_1ghz_spare,bench_single_port_updates_per_cycle,1
+cordoba_mqa_1ghz_spare,cell_area_um2,4204.3
+cordoba_mqa_1ghz_spare,core_area_um2,123074
+cordoba_mqa_1ghz_spare,die_area_um2,124524
+cordoba_mqa_1ghz_spare,excepted_endpoints,328
+cordoba_mqa_1ghz_spare,exceptions,17
+cordoba_mqa_1ghz_spare,hold_slack_ns,0.005094
+cordoba_mqa_1ghz_spare,max_delays_ns,13.5
+cordoba_mqa_1ghz_spare,period_ns,1
+cordoba_mqa_1ghz_spare,power_mw,249.99
+cordoba_mqa_1ghz_spare,setup_slack_ns,0.087998
+cordoba_mqa_1ghz_spare,synth_cells,15476
+cordoba_mqa_1ghz_spare,timed_endpoints,32828
+cordoba_mqa_1ghz_spare,wire_length_um,511464
 cordoba_mqa_eco1-base,bench_egress_updates_per_cycle,1
 cordoba_mqa_eco1-base,bench_entry_to_egress_cycles,9
 cordoba_mqa_eco1-base,bench_single_port_updates_per_cycle,1
@@ -95,6 +111,38 @@ cordoba_mqa_eco1-late,setup_slack_ns,0.119545
 cordoba_mqa_eco1-late,synth_cells,15580
 cordoba_mqa_eco1-late,timed_endpoints,32828
 cordoba_mqa_eco1-late,wire_length_um,504428
+cordoba_mqa_spare-base,bench_egress_updates_per_cycle,1
+cordoba_mqa_spare-base,bench_entry_to_egress_cycles,9
+cordoba_mqa_spare-base,bench_single_port_updates_per_cycle,1
+cordoba_mqa_spare-base,cell_area_um2,4404.22
+cordoba_mqa_spare-base,core_area_um2,123074
+cordoba_mqa_spare-base,die_area_um2,124524
+cordoba_mqa_spare-base,excepted_endpoints,328
+cordoba_mqa_spare-base,exceptions,17
+cordoba_mqa_spare-base,hold_slack_ns,0.01156
+cordoba_mqa_spare-base,max_delays_ns,13.676
+cordoba_mqa_spare-base,period_ns,1.176
+cordoba_mqa_spare-base,power_mw,227.523
+cordoba_mqa_spare-base,setup_slack_ns,0.101801
+cordoba_mqa_spare-base,synth_cells,15587
+cordoba_mqa_spare-base,timed_endpoints,32828
+cordoba_mqa_spare-base,wire_length_um,506445
+cordoba_mqa_spare-late,bench_egress_updates_per_cycle,1
+cordoba_mqa_spare-late,bench_entry_to_egress_cycles,9
+cordoba_mqa_spare-late,bench_single_port_updates_per_cycle,1
+cordoba_mqa_spare-late,cell_area_um2,4479.89
+cordoba_mqa_spare-late,core_area_um2,115636
+cordoba_mqa_spare-late,die_area_um2,117055
+cordoba_mqa_spare-late,excepted_endpoints,328
+cordoba_mqa_spare-late,exceptions,17
+cordoba_mqa_spare-late,hold_slack_ns,0.01425
+cordoba_mqa_spare-late,max_delays_ns,13.676
+cordoba_mqa_spare-late,period_ns,1.176
+cordoba_mqa_spare-late,power_mw,226.241
+cordoba_mqa_spare-late,setup_slack_ns,0.119545
+cordoba_mqa_spare-late,synth_cells,15580
+cordoba_mqa_spare-late,timed_endpoints,32828
+cordoba_mqa_spare-late,wire_length_um,504728
 mqa_slice-base,bench_egress_updates_per_cycle,1
 mqa_slice-base,bench_entry_to_egress_cycles,9
 mqa_slice-base,bench_single_port_updates_per_cycle,1
