@@ -226,7 +226,8 @@ not exist yet.
      - high
      - A used spare flop joins a chain directly after a flop on its own
        gated clock, from an island near that gate's registers.
-     - the later change's scan shift simulation and shift-mode hold
+     - planned: the scan shift simulation and shift-mode hold of the
+       first change that uses a spare flop
    * - S4
      - The design's scan flop is SDFHx1 (1.35 x 0.27 um), so an island of
        the first mix takes 2.1 um², not 1.6. Twenty islands take the base
