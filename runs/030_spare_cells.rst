@@ -131,8 +131,12 @@ cells.
      - Bound
      - Derivation
    * - ``cells_added``
-     - exactly the plan's cells: slice 426 / 392 / 392, top 573 / 607 / 556
-     - the stage adds the islands and nothing else
+     - exactly the plan's cells less its tie-high cells: slice 402 / 370 /
+       370, top 540 / 572 / 524
+     - the stage adds the islands and nothing else. The bounds were first
+       written as the plan's cells (slice 426 / 392 / 392, top 573 / 607 /
+       556) and restated after the first sign-off runs, since the figure
+       leaves out cells with no signal connection (see below)
    * - ``cells_removed``, ``cells_moved``, ``cells_resized``
      - 0
      - no start cell is removed, moved, resized or given another threshold,
