@@ -40,8 +40,9 @@ the stage.
    where its cells fit into free sites (sites with filler only) within 5 um
    either side in the two nearest rows. Free sites exist only in rows, so no
    island lies over a macro or its 1.08 um halo. The late outline's strip
-   lies outside its die, so no island can reach it. The tie routes use M1 to
-   M3, so they never need the top's reserved M7 tracks.
+   lies outside its die, so no island can reach it. The tie routes were meant
+   to use M1 to M3 and stay on M1 to M5 (see below), so they never need the
+   top's reserved M7 tracks.
 #. Where moves leave a standard cell without an island within 30 um, an
    island is added at those cells. A light island that serves no cell alone
    is then left out.
@@ -233,8 +234,8 @@ A global-route adjustment of 1.0 on M4 to M6 for the incremental route left
 21 of 24 tie nets on M4, since the detailed router does not keep to the
 guides' layers where M3 is taken. Lowering the detailed router's top layer to
 M3 turned every wire of the start layout above M3 into a violation (67,548).
-Every tie net now routes with the level's layers. The stage fails above M4,
-and the report gives each net's top layer. An island's tie net spans about
+Every tie net now routes with the level's layers. The stage then failed
+above M4, and its report gives each net's top layer. An island's tie net spans about
 6.5 um of two rows, so an M4 hop stays within the island.
 
 The first top runs stopped on a third finding: two tie nets of the base top
