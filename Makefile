@@ -164,7 +164,7 @@ spare-reach-bad:
 
 # Island tables of the integration notes, from the spare stage's reports
 spare-table:
-	python3 scripts/spare_table.py > doc/spare_islands.rst
+	python3 scripts/spare_table.py > doc/spare_islands.inc
 
 # Pictures of both levels of each build with the islands marked
 spare-images:

@@ -1131,7 +1131,7 @@ cell of a level has a spare cell within 30 um along the rows and columns
    Top of the base outline, the top's own islands marked. ``make
    spare-images`` draws both levels of all three builds.
 
-.. include:: spare_islands.rst
+.. include:: spare_islands.inc
 
 The figures of the spare builds, from the sign-off runs of runs 030 and
 031, with release 1.2 in brackets:
