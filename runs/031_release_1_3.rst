@@ -198,6 +198,25 @@ Sign-off runs of the change 1 builds
 The sign-off runs of the builds of engineering change 1 moved from ``make
 signoff`` to ``make signoff-eco1``, which ran once on the clone after
 ``make signoff``, on the change 1 layouts that it had rebuilt byte for byte.
-Its three slice runs gave SIGNOFF PASS (29 passed each) with every recorded
-figure reproduced. Its top runs and own checks had not finished when this
-record was written.
+All 17 of its steps passed::
+
+   === eco1_ir_total: PASS (1 s)
+   failed steps: none
+   17 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict as printed
+   * - ``mqa_slice_eco1-base``, ``-late``, ``mqa_slice_1ghz_eco1``
+     - SIGNOFF PASS, 29 passed, record 17 of 17 each
+   * - ``cordoba_mqa_eco1-base``, ``-late``, ``cordoba_mqa_1ghz_eco1``
+     - SIGNOFF OPEN, 29 passed, open: ir; record 18 of 18 each
+
+Every recorded figure of release 1.2 was reproduced. Flat timing of the
+change 1 builds read +18.81 / +9.45 ps (base), +38.27 / +13.27 ps (late)
+and +37.53 / +8.82 ps (grade), as in run 029, and ``make eco1-ir-total``
+1.50 / 1.51%, 1.73 / 1.55% and 1.54 / 1.61%. The pin table, the scan flush
+through every chain, the SLVT share, the clock check and the floorplan check
+of each change 1 build passed.
