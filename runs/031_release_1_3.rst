@@ -220,3 +220,11 @@ and +37.53 / +8.82 ps (grade), as in run 029, and ``make eco1-ir-total``
 1.50 / 1.51%, 1.73 / 1.55% and 1.54 / 1.61%. The pin table, the scan flush
 through every chain, the SLVT share, the clock check and the floorplan check
 of each change 1 build passed.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of ``736c932`` with an empty home folder passed
+all 32 steps in 19 minutes, with the machine otherwise idle. An earlier run
+on ``10598af`` passed the same 32 steps in 29 minutes while sign-off runs
+shared the machine. Later commits change only run records and the README.
