@@ -3,6 +3,11 @@
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+
+# Report the free space, since a full disk fails the sign-off runs midway
+# The sign-off groups below hold about 3 GB at their peak.
+free_kb=$(df -Pk build/ci | awk 'NR == 2 {print $4}')
+echo "=== free space in build/ci: $((free_kb / 1048576)) GB"
 passed=0
 failed=0
 failures=()
@@ -41,6 +46,9 @@ collect() {
     cat build/ci/$name.step
     if [ "$(cat build/ci/$name.status)" -eq 0 ] && grep -q "^=== $name: PASS" build/ci/$name.step; then
       passed=$((passed + 1))
+
+      # Drop a passed run's compiled benches, keeping its report
+      find build/ci/signoff_$name -mindepth 1 -maxdepth 1 -type d -exec rm -rf {} +
     else
       failed=$((failed + 1))
       failures+=("$name")
