@@ -498,3 +498,14 @@ that decided something is named in the first column.
      - 0
      - 573 / 607 / 556 top spares
      - release 1.3; 83 of 83 steps passed, earlier layouts equal byte for byte
+   * - `032 <032_landing_disk_and_ir_retry.rst>`_
+     - 2026-12-27
+     - landing check after a failure on a full disk, then the ir item alone on every top
+     - landing check; ``signoff run --only ir``
+     - as run 031
+     - 0
+     - as run 031
+     - 0
+     - 0
+     - as run 031
+     - landing check 32 of 32 in 20 min at 1.2 GB; ir as in every ``tool:`` row

@@ -1,0 +1,103 @@
+032 Landing check on a full disk, and the ir item tried again
+=============================================================
+
+Landing check
+-------------
+
+The landing check of release 1.3's records failed after 508 s. The
+sign-off groups of the change 1 top at 1 GHz stopped in the compiler, and
+the next steps printed the cause::
+
+   ERROR bench        0 of 1 items passed, 165 s
+           error run: make exited with 2: no output; see build/ci/signoff_top_1ghz_eco1_bench/bench/compile.log
+   scripts/ci_steps.sh: line 35: echo: write error: No space left on device
+   OSError: [Errno 28] No space left on device
+
+The disk held the project build (69 GB), the clean checkout of run 031 with
+its full build (43 GB) and an earlier landing-check clone (3 GB), which left
+4.3 GB free. The landing check's own folder had grown to 2.4 GB by then,
+because every sign-off group kept its compiled benches and mutants.
+
+Two things changed. The clone of run 031 and the old landing-check clone
+were removed, which left 50 GB free. The landing check now prints the free
+space first and removes the compiled benches of each sign-off group that
+passed, once its batch of four has ended; a failed group keeps its folder.
+On a clean clone of 3acf85e with an empty HOME it passed all 32 steps in
+20 minutes, with 49 GB free at the start. Its build folder ended at
+1.2 GB, 412 MB of it in build/ci, where the last clone had ended at
+3.1 GB with 2.4 GB there.
+
+Timing views, one session a corner
+----------------------------------
+
+The sign-off command's notes now say that a partition's timing views must be
+written one corner a session, since a session with several corners loaded
+gives the fast view the slow clock-to-output and hides hold misses at the
+top. The views have been written that way since release 1.0
+(make slice-views and make top-views run one timer session a view),
+and scripts/check_views.py fails where a fast clock-to-output is more
+than 0.8 of the slow one (make top-views-bad shows it failing on such a
+view). Read again on the spare builds' views, the fast over slow ratio is at
+most 0.57 in each slice and 0.59 to 0.61 at each top. No change was needed.
+
+The ir item, tried again
+------------------------
+
+Every top's ir item was run alone again with the command's version 1.6d, on
+the routed layouts in the project build (the layouts of run 031)::
+
+   signoff run signoff/cordoba_mqa_spare.toml -D outline=base --only ir -j 4 --out build/signoff/ir_retry4_spare_base
+
+and likewise for the late outline, the grade, the released tops and the
+change 1 tops. Each gave the figures already in its ``tool:`` row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - VDD
+     - VSS
+     - Run time
+   * - ``cordoba_mqa``, base
+     - 3.2741% at u_slice2 (94.77, 58.326)
+     - 2.8607% at u_slice1 (293.49, 229.38)
+     - 340 s
+   * - ``cordoba_mqa``, late change
+     - 3.9156% at u_slice0 (94.77, 214.914)
+     - 2.9957% at u_slice3 (293.49, 54.12)
+     - 335 s
+   * - ``cordoba_mqa_1ghz``
+     - 3.612% at u_slice2 (94.77, 58.326)
+     - 3.1539% at u_slice1 (293.49, 229.38)
+     - 334 s
+   * - ``cordoba_mqa_eco1``, base
+     - 3.2736%
+     - 2.8601%
+     - 344 s
+   * - ``cordoba_mqa_eco1``, late change
+     - 3.915%
+     - 2.9951%
+     - 330 s
+   * - ``cordoba_mqa_1ghz_eco1``
+     - 3.6116%
+     - 3.1534%
+     - 348 s
+   * - ``cordoba_mqa_spare``, base
+     - 3.2736%
+     - 2.8601%
+     - 579 s
+   * - ``cordoba_mqa_spare``, late change
+     - 3.915%
+     - 2.9953%
+     - 551 s
+   * - ``cordoba_mqa_1ghz_spare``
+     - 3.6116%
+     - 3.1534%
+     - 600 s
+
+The worst node is still the midpoint of a slice's M6 supply pin shape
+(x = 94.77 um within the slice), where the command feeds the slice's whole
+current. The rows stay in ``signoff/pending`` with this run added to their
+retries, and the ir sums stand in. The spare runs took longer because three
+ran beside the landing check. Excerpts are in
+``signoff/reports/ir_retry_032.txt``.
