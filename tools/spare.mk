@@ -106,6 +106,29 @@ spare-checks:
 	$(MAKE) --no-print-directory scan-flush-slice scan-flush-top check-slvt check-clock CHECK_OUTLINE=$(CHECK_OUTLINE) \
 	  $(SPARE_CHECK_SETTINGS)
 
+# The spare exemptions of the scan flush, the clock check and the flat budgets, on a base slice whose tied spare flop has a functional name
+SPARE_BAD = $(SPARE_CHECK_BUILD)/bad
+SPARE_BAD_FROM = $(SLICE_RESULTS_BASE)/base_spare
+.PHONY: spare-checks-bad
+spare-checks-bad:
+	rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)/slice
+	for kind in v def spef; do \
+	  sed -f tests/cases/spare_flop_functional_name.sed $(SPARE_BAD_FROM)/6_final.$$kind > $(SPARE_BAD)/slice/6_final.$$kind || exit 1; \
+	done
+	grep -q "notice_tied_held" $(SPARE_BAD)/slice/6_final.v
+	! python3 scripts/scan_flush.py --top mqa_slice --netlist $(SPARE_BAD)/slice/6_final.v --chains 0-3 \
+	  $(CHECK_MACRO_MODELS) --out $(SPARE_BAD)/scan_slice > $(SPARE_BAD)/scan_flush.log
+	grep "^scan flush: 1 scan flops of mqa_slice .* not spare flops, such as notice_tied_held" $(SPARE_BAD)/scan_flush.log
+	! DEF_FILE=$(SPARE_BAD)/slice/6_final.def LEF_FILES="$(CHECK_SLICE_LEFS)" SDC_FILE=constraints/mqa_slice.sdc \
+	  CORNER=fast RC_FILE=$(CHECK_ASAP7)/setRC.tcl LIB_FILES="$(call check_cell_libs,FF) $(CHECK_SLICE_MACRO_LIBS)" \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/check_clock.tcl > $(SPARE_BAD)/check_clock.log
+	grep "^clock check: 1 flops have their clock tied low but are not spare flops, such as notice_tied_held" $(SPARE_BAD)/check_clock.log
+	! TOP_RESULTS=$(TOP_BUILD)/results/asap7/cordoba_mqa/base_spare SLICE_RESULTS=$(SPARE_BAD)/slice FLAT_CORNER=FF \
+	  FLAT_LIBS="$(call FLAT_CORNER_LIBS,FF)" FLAT_TOP_SDC=$(FLAT_TOP_SDC_func) FLAT_SLICE_SDC=$(FLAT_SLICE_SDC_func) \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_budgets.tcl > $(SPARE_BAD)/flat_budgets.log 2>&1
+	grep "^flat budgets: FAIL, u_slice0/notice_tied_held has no clock arrival and is not a spare flop" $(SPARE_BAD)/flat_budgets.log
+	@echo "spare-checks-bad: the scan flush, the clock check and the flat budgets failed on a tied flop that is not a spare"
+
 # Pin rule of the spare builds: the same pins as the released base and late outlines
 spare-pin-table:
 	python3 scripts/pin_table.py $(TOP_BUILD)/views_base_spare/cordoba_mqa.lef $(TOP_BUILD)/views_late_spare/cordoba_mqa.lef \
