@@ -921,11 +921,15 @@ The project's own checks of the layout read the spares as follows.
   drives a net. ``make spare-reach-bad`` takes one light island (``r0c1``)
   out of the base slice, which leaves 26 cells out of reach, and apart from
   it the ``notice`` control island, and the check fails on both.
-* The scan flush through every chain counts apart the scan flops whose
-  clock, scan input and scan enable a tie-low cell drives, and still fails
-  on any other flop that is on no chain. The clock check and the flat budget
-  check leave out flops whose clock pin a tie-low cell drives.
+* The scan flush through every chain counts apart the spare flops
+  (``spare_<island>_flop_<n>``) whose clock, scan input and scan enable a
+  tie-low cell drives, and still fails on any other flop that is on no
+  chain. The clock check and the flat budget check leave out spare flops
+  whose clock pin a tie-low cell drives. A flop tied that way under any
+  other name fails all three.
 
-No bad input was written for the spare exemptions of the scan flush and the
-clock check: a functional flop whose clock and scan pins are all tied low
-would pass them.
+``make spare-checks-bad`` gives one spare flop of the base slice's
+``notice`` island a functional name (``notice_tied_held``) in the netlist,
+DEF and SPEF. The scan flush, the clock check and the flat budget check each
+fail on it, where their release 1.3 versions had passed the same input
+(run 032).

@@ -101,3 +101,30 @@ current. The rows stay in ``signoff/pending`` with this run added to their
 retries, and the ir sums stand in. The spare runs took longer because three
 ran beside the landing check. Excerpts are in
 ``signoff/reports/ir_retry_032.txt``.
+
+Spare exemptions of the own checks
+----------------------------------
+
+Release 1.3 taught the scan flush, the clock check and the flat budget check
+to leave out flops whose clock (and, for the flush, scan input and scan
+enable) a tie-low cell drives, and its record listed the weakness: no bad
+input showed the exemption failing, and a functional flop tied that way
+would pass. The exemption now holds only for the spare flops' names
+(``spare_<island>_flop_<n>``). Any other tied flop fails each check.
+
+``make spare-checks-bad`` renames ``spare_notice_flop_1`` of the base slice
+to ``notice_tied_held`` in its netlist, DEF and SPEF. The checks of release
+1.3 passed that input (``SCAN FLUSH PASS``, ``CLOCK CHECK PASS`` with 30
+spare flops left out, ``flat budgets: done, FF, func``). The new ones fail::
+
+   scan flush: 1 scan flops of mqa_slice have clock, scan input and scan enable tied low but are not spare flops, such as notice_tied_held
+   clock check: 1 flops have their clock tied low but are not spare flops, such as notice_tied_held
+   flat budgets: FAIL, u_slice0/notice_tied_held has no clock arrival and is not a spare flop
+
+On the spare builds themselves, ``make spare-checks`` and
+``make top-spare-flat`` passed again in all three builds with the new
+checks. The counts of spare flops left out are those of the plan: slice
+30 / 28 / 28 and top 37 / 39 / 36 (base, late change, 1 GHz grade), and
+flat timing read +18.79 / +9.45 ps, +38.22 / +13.27 ps and +37.54 / +8.81 ps
+(setup / hold), as in run 031. The target runs in ``make signoff`` and
+``make checks-bad``.

@@ -64,20 +64,28 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
 }
 
 # List the flops, macros aside
-# A spare flop whose clock pin a tie-low cell drives has no clock by design, and is counted apart.
+# A spare flop whose clock pin a tie-low cell drives has no clock by design, and is counted apart. Any other flop tied so fails.
 set flops {}
 set tied 0
+set tied_other {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property [$pin instance] is_macro]} continue
   set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
   if {[llength $drivers] == 1 && [string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]]} {
-    incr tied
+    if {[regexp {(^|/)spare_\w+_flop_\d+$} [get_full_name [$pin instance]]]} {
+      incr tied
+    } else {
+      lappend tied_other [get_full_name [$pin instance]]
+    }
     continue
   }
   dict set flops [get_full_name $pin] 1
 }
 if {$tied > 0} {
   puts "clock check: $tied spare flops with their clock tied low, left out"
+}
+if {[llength $tied_other] > 0} {
+  fail "[llength $tied_other] flops have their clock tied low but are not spare flops, such as [lindex [lsort $tied_other] 0]"
 }
 if {[dict size $flops] == 0} {
   fail "the layout holds no flop"

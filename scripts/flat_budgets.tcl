@@ -108,8 +108,15 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     if {![regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    # Tied spare flops have no clock and no arrival
-    if {![is_time $early] || ![is_time $late]} continue
+    # Skip the tied spare flops, which have no clock and no arrival
+    if {![is_time $early] || ![is_time $late]} {
+      set register [get_full_name [get_cells -of_objects $pin]]
+      if {![regexp {/spare_\w+_flop_\d+$} $register]} {
+        puts "flat budgets: FAIL, $register has no clock arrival and is not a spare flop"
+        exit 1
+      }
+      continue
+    }
     set sum [expr {$sum + ($early + $late) / 2.0}]
     incr count
   }

@@ -9,6 +9,7 @@ import shlex
 import subprocess
 import sys
 
+SPARE_FLOP = re.compile(r"spare_\w+_flop_\d+")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|\S")
 PATTERN = "00110101" + "0001" + "0" * 12 + "1110" + "1" * 12
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
@@ -337,10 +338,16 @@ def main():
         chained.update(names)
         print(f"scan flush: chain {index} traced, {length} flops, {inversions} inversions", flush=True)
     tied = design.tied_scan_flops(arguments.top)
-    if tied:
-        print(f"scan flush: {len(tied)} spare scan flops with clock, scan input and scan enable tied low, on no chain",
+    spares = {name for name in tied if SPARE_FLOP.fullmatch(name)}
+    if spares:
+        print(f"scan flush: {len(spares)} spare scan flops with clock, scan input and scan enable tied low, on no chain",
               flush=True)
-    loose = design.own_scan_flops(arguments.top) - chained - tied
+
+    # Exempt only the plan's spare flops, so that a tied functional flop still fails
+    if tied - spares:
+        fail(f"{len(tied - spares)} scan flops of {arguments.top} have clock, scan input and scan enable tied low "
+             f"but are not spare flops, such as {sorted(tied - spares)[0]}")
+    loose = design.own_scan_flops(arguments.top) - chained - spares
     if loose:
         fail(f"{len(loose)} scan flops of {arguments.top} are on no chain, such as {sorted(loose)[0]}")
 

@@ -152,6 +152,7 @@ for outline in base late 1ghz; do
   step spare_reach_$outline make spare-reach SLICE_OUTLINE=$outline
 done
 step spare_reach_bad make spare-reach-bad
+step spare_checks_bad make spare-checks-bad
 step spare_images make spare-images
 step spare_ir_total make spare-ir-total
 
