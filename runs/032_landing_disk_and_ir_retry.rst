@@ -128,3 +128,21 @@ checks. The counts of spare flops left out are those of the plan: slice
 flat timing read +18.79 / +9.45 ps, +38.22 / +13.27 ps and +37.54 / +8.81 ps
 (setup / hold), as in run 031. The target runs in ``make signoff`` and
 ``make checks-bad``.
+
+Clean checkout of the new checks
+--------------------------------
+
+Commit ``f7d3c2f`` was cloned into an empty folder and rebuilt with
+``make signoff``, now 84 steps with ``spare_checks_bad``. Every step passed,
+in 73 minutes::
+
+   === spare_checks_bad: PASS (6 s)
+   === spare_images: PASS (12 s)
+   === spare_ir_total: PASS (1 s)
+   failed steps: none
+   84 passed, 0 failed
+
+The spare slices gave SIGNOFF PASS with record 17 of 17, and the spare tops
+SIGNOFF OPEN on ir alone with record 18 of 18. The six spare layouts' DEF
+files equal those of the project build byte for byte, and flat timing read
+the figures of run 031.

@@ -508,4 +508,4 @@ that decided something is named in the first column.
      - 0
      - 0
      - as run 031
-     - landing check 32 of 32 in 20 min at 1.2 GB; ir as in every ``tool:`` row
+     - landing check 32 of 32 in 20 min at 1.2 GB; ir as in every ``tool:`` row; spare exemptions by name with a bad input; clean ``make signoff`` of ``f7d3c2f`` 84 of 84
