@@ -146,3 +146,8 @@ The spare slices gave SIGNOFF PASS with record 17 of 17, and the spare tops
 SIGNOFF OPEN on ir alone with record 18 of 18. The six spare layouts' DEF
 files equal those of the project build byte for byte, and flat timing read
 the figures of run 031.
+
+The landing check then passed again on a clean clone of ``90e5e15`` with an
+empty HOME: 32 of 32 steps in 19 minutes, 74 GB free at the start and a
+build folder of 1.2 GB at the end. Later commits change only the README and
+this record.
