@@ -907,7 +907,9 @@ What stays the same:
   the levels;
 * the 34 macros and their places, the scan chains, the resets and their
   sequence, the 400 MHz ``hclk`` and the 100 MHz shift clock;
-* the RTL and the behaviour at the pins.
+* the RTL and the behaviour at the pins, but for one difference: an AHB
+  access to a slice register takes six or seven wait states at 1 GHz,
+  against seven at 850 MHz (specification, Register interface).
 
 What differs, with the base outline's figures from run 024 and the grade's
 from run 026:

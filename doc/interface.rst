@@ -173,7 +173,8 @@ gets exactly one outcome:
        class; event ``accept``
    * - class-queue-full reject
      - not rejected, slot not pending, the entry's class queue holds 128
-       words and is not popped in the cycle in which the entry is decided
+       words and no head of it is chosen in the cycle in which the entry is
+       decided
      - notice kind 2; nothing stored
 
 Every entry charges its session's current bucket by one, whatever its
@@ -211,7 +212,8 @@ subtraction and charges the new bucket.
 With N = ``BUCKET_CYCLES``, cycle 0 is the first cycle after the slice leaves
 reset, or the first cycle after the one in which a write of
 ``BUCKET_CYCLES`` reaches the slice. Rollovers then take place in cycles
-N + 1, 2(N + 1), 3(N + 1) and so on. The write reaches the slice some cycles
+N + 1, 2(N + 1), 3(N + 1) and so on. A rollover due in the cycle in which the
+write reaches the slice still takes place. The write reaches the slice some cycles
 after its AHB access, and a testbench must allow for that delay.
 
 Back-to-back entries of one session see each other: the second is compared
@@ -224,21 +226,23 @@ Coalescing and dispatch
 
 Each slice holds four class queues of 128 words. A queue word names the slot,
 its version at enqueue and its arrival stamp (the slice's free-running 32-bit
-cycle count when the word was pushed). A series has at most one queue word and
+cycle count when the word was pushed). The count is 0 in the first cycle
+after the slice leaves reset, which is cycle 0 of the bucket timer. A series has at most one queue word and
 one bank word, so no series is ever reordered, and the update that leaves for
 a slot is always the newest version written before its pending bit was
 cleared.
 
-A slice pops at most one head per cycle, for dispatch or for a shed. A pop
-reads the slot's bank word and clears its pending bit in the same cycle. An
+A slice pops at most one head per cycle, for dispatch or for a shed. The head
+is chosen, and leaves its class queue, one cycle before the pop, which reads
+the slot's bank word and clears its pending bit in the same cycle. An
 entry for that slot that arrives after the clear is a new, separate quote: it
 is stored and queued again and leaves later with its own word. An entry that
 arrives before the clear is coalesced into the popped word.
 
 The slice dispatches by strict priority, class 3 first, and only while it
-holds a dispatch credit from the merger. A class push and a pop in the same
-cycle are allowed at every depth, and a word pushed into an empty class can
-be popped in the next cycle.
+holds a dispatch credit from the merger. A class push and the choice of a
+head of that class in the same cycle are allowed at every depth, and a word
+pushed into an empty class can be chosen in the next cycle.
 
 Overload and shedding
 ^^^^^^^^^^^^^^^^^^^^^
@@ -366,8 +370,9 @@ credits.
 Returned credits also pace the pops of a slice. Take a slice whose words alone
 wait in the merger, with its merger buffer full, no egress credit held, no
 replay running and no shed due. Each ``credit_return`` pulse then frees one
-place in that buffer, and the slice pops the head of its highest waiting class
-exactly 6 cycles after the edge that samples the pulse. The pop, which reads
+place in that buffer, and the slice chooses the head of its highest waiting
+class exactly 5 cycles after the edge that samples the pulse and reads the
+bank 6 cycles after it. The pop, which reads
 the bank and clears the pending bit, follows the credit through the input
 register, the credit count, the merger's pick, the merger's and the slice's
 dispatch credit registers and the dispatcher's credit count, with no
@@ -394,14 +399,16 @@ The last 512 egress words are kept in the ring. A replay request names a
 start by the low 16 bits of its sequence number. The block takes the most
 recent sequence number with those low bits, and the start is in the ring when
 it is one of the last min(512, words sent since link-up) words. Only new
-words count as sent. A start equal to the low bits of the next new sequence
+words count as sent. Words already picked, on their way to the egress
+register, count as sent. A start equal to the low bits of the next new sequence
 number names the word sent 65,536 numbers earlier and is refused. A start
 in the ring is accepted: words already on their way to the egress register
 are sent, then the words from the start up to the last word sent are resent
 in order, with the replay flag set, and then new updates continue with the
 next sequence number. A resent word carries its own sequence number. The
-first resent word leaves at most 6 cycles after the request when a credit is
-held. A start outside the ring is refused, counted in ``REPLAY_STATUS`` and
+first resent word leaves at most 6 cycles after the request when the
+credits returned up to the request's cycle exceed the words sent before the
+first resent word. A start outside the ring is refused, counted in ``REPLAY_STATUS`` and
 changes nothing else. A valid request during a replay replaces it. The
 resend restarts at the new start and still ends at the last new word sent,
 because no new word is sent during a replay.
@@ -426,12 +433,18 @@ response. ``ahb_hburst`` and ``ahb_hprot`` are ignored. ERROR takes two
 cycles, as AHB-Lite requires. Fabric registers answer with no wait state.
 Every core register is reached through one four-phase request and
 acknowledge handshake, so its accesses hold ``ahb_hreadyout`` low for a few
-``hclk`` cycles (five wait states for a top register and seven for a slice
-register). ``ahb_hreadyout`` is high in reset and while idle. No
+``hclk`` cycles. With ``clk`` at 850 MHz an access takes five wait states
+for a top register and seven for a slice register. With ``clk`` at 1 GHz it
+takes five for a top register and six or seven for a slice register,
+depending on the phase of the two clocks. ``ahb_hreadyout`` is high in reset
+and while idle. No
 path runs from an AHB input to an AHB output without a register.
 
 Unmapped addresses read as zero and ignore writes, and so do the bits of a
-register outside its fields. Read-only registers ignore writes. Counters wrap, and a write sets a counter to the written value. A
+register outside its fields. Every word of a slice's configuration space
+(0x100 to 0x2FF), unused words included, is a core register. Every other
+unmapped address is answered by the fabric side with no wait state, also
+during a core reset. Read-only registers ignore writes. Counters wrap, and a write sets a counter to the written value. A
 write to a counter in the cycle of an event replaces the count, and that
 event is not counted. A read returns the value of some cycle during the
 access.
@@ -504,12 +517,12 @@ access.
      - ``COUNT_EGRESS``
      - RW
      - 0
-     - new updates sent
+     - ``[31:0]`` new updates sent
    * - 0x038
      - ``COUNT_REPLAY``
      - RW
      - 0
-     - words resent
+     - ``[31:0]`` words resent
    * - 0x100 + 0x80·k + 4·n
      - slice ``k`` register ``n``
      - see below
@@ -519,8 +532,8 @@ access.
      - ``COUNT_*`` of slice ``k``
      - RW
      - 0
-     - e = 0 accept, 1 coalesce, 2 throttle reject, 3 class-queue-full
-       reject, 4 shed
+     - ``[31:0]`` count of event e: 0 accept, 1 coalesce, 2 throttle
+       reject, 3 class-queue-full reject, 4 shed
 
 .. list-table:: Slice configuration words
    :header-rows: 1
@@ -563,7 +576,10 @@ A cycle is congested when some merger buffer holds a word that is not taken
 in that cycle. The top counts congested cycles over each window of
 ``OVERLOAD_WINDOW`` + 1 cycles. At the end of a window the level steps up by
 one (at most 3) if the count is at least ``OVERLOAD_HIGH``, and down by one
-(at least 0) if it is at most ``OVERLOAD_LOW``. With the force enable set,
+(at least 0) if it is at most ``OVERLOAD_LOW``. If both hold, the level
+steps up. Windows follow each other from the end of the core reset. A write
+of ``OVERLOAD_WINDOW`` does not restart the current window, which ends once
+it has lasted the new length. With the force enable set,
 the forced level is sent instead.
 
 Where requests meet
