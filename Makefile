@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := help
 SLICE_SAVED_GOAL := help
 
+include eco/sources.mk
 include tools/slice.mk
 include tools/top.mk
 include tools/eco.mk
@@ -22,12 +23,9 @@ SIGNOFF_OUT := build/signoff_runs
 help:
 	@echo "make ci          the checks of every landing (README, Testing)"
 	@echo "make model       the Murphi models of the messages and the slot-store pipeline"
-	@echo "make signoff     every level from a clean checkout, then the sign-off command and the own checks"
-	@echo "make signoff-released  the sign-off runs and own checks of the released builds, after make signoff"
-	@echo "make signoff-eco1  the sign-off runs and own checks of the builds with engineering change 1, after make signoff"
+	@echo "make signoff     release 1.4: both levels of the three builds from a clean checkout, the sign-off runs and own checks"
 	@echo "make views       the hand-off views of both levels in both outlines and the 1 GHz grade, once routed"
-	@echo "make eco1-views  the hand-off views of the three builds with engineering change 1, once changed"
-	@echo "make spare-views the hand-off views of the three builds with spare cells, once built"
+	@echo "Releases 1.0 to 1.3 are rebuilt at commit 920a76e (make signoff, signoff-released, signoff-eco1 there)."
 
 # Checks of every landing
 ci:
@@ -54,19 +52,6 @@ views:
 	$(MAKE) top-views TOP_OUTLINE=late
 	$(MAKE) top-views TOP_OUTLINE=1ghz
 	$(MAKE) pin-table
-
-# Engineering change 1: the released RTL and bench with the change's patches, in a copy
-ECO1_SRC := build/eco1/src
-ECO1_PATCHES := $(wildcard eco/change1_*.patch)
-
-.PHONY: eco1-sources
-# The copy is built apart and then synchronized by content, so files that did not change keep their dates and
-# runs that read the copy meanwhile see whole files.
-eco1-sources:
-	rm -rf $(ECO1_SRC).$$$$ && mkdir -p $(ECO1_SRC).$$$$ $(ECO1_SRC) && cp -r rtl tb $(ECO1_SRC).$$$$/ && \
-	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC).$$$$ -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
-	rsync -a --checksum --delete $(ECO1_SRC).$$$$/ $(ECO1_SRC)/ && rm -rf $(ECO1_SRC).$$$$
-	@echo "eco1-sources: $(ECO1_SRC) from rtl/ and tb/ with $(ECO1_PATCHES)"
 
 # Hand-off views of the three changed builds, once changed
 .PHONY: eco1-views
@@ -177,9 +162,40 @@ spare-images:
 	done
 
 # Own checks on their bad inputs
-checks-bad: project-checks-bad top-check-bad top-views-bad liberty-flat-bad pin-table-bad flat-budgets-bad late-eq-bad bench-seeds-bad grade-paths-bad \
-  spare-checks-bad
+checks-bad: project-checks-bad top-check-bad top-views-bad liberty-flat-bad pin-table-bad flat-budgets-bad late-eq-bad bench-seeds-bad grade-paths-bad
 	! python3 scripts/ir_total.py --slice tests/cases/ir_total_over_slice.json --top tests/cases/ir_total_over_top.json
 	! python3 scripts/ir_total.py --slice tests/cases/ir_grid_over/slice.json --top tests/cases/ir_grid_over/report.json \
 	  --top-grid tests/cases/ir_grid_over > build/ir_grid_over.log
 	grep "^IR total: VDD of the top's own grid is over its share" build/ir_grid_over.log
+
+# Release 1.4: both levels laid out anew from the released RTL with engineering changes 1 and 2
+.PHONY: eco2-four-state-reset eco2-bench-seeds eco2-checks eco2-floorplan-check eco2-ir-total
+
+# Control outputs after reset, on the patched RTL
+eco2-four-state-reset: eco2-sources
+	python3 scripts/four_state_reset.py --design designs/cordoba_mqa_eco2.json --out $(CHECK_BUILD)/four_state_reset
+
+# The bench of the change at several seeds and from random start states: the released runs and those of both changes
+ECO2_BENCH_TESTS = $(shell grep -o '"+test=[a-z_]*' designs/cordoba_mqa_eco2.json signoff/cordoba_mqa_eco2.toml | cut -d= -f2)
+ECO2_BENCH_FILES = tb/cells/ICGx1_ASAP7_75t_L.sv $(wildcard rtl/macros/*.v) $(shell jq -r '.files[]' designs/cordoba_mqa_eco2.json) \
+  $(ECO2_SRC)/tb/mqa_reference_model.sv $(ECO2_SRC)/tb/cordoba_mqa_tb.sv
+
+eco2-bench-seeds: eco2-sources
+	$(MAKE) --no-print-directory bench-seeds BENCH_SEEDS_TESTS="$(ECO2_BENCH_TESTS)" BENCH_SEEDS_FILES="$(ECO2_BENCH_FILES)"
+
+# Scan shift through every chain, SLVT share and clock spread of one build
+eco2-checks:
+	$(MAKE) --no-print-directory scan-flush-slice scan-flush-top check-slvt check-clock CHECK_OUTLINE=$(CHECK_OUTLINE)
+
+# Floorplan targets of a routed slice, after the grade's post-route ECO
+eco2-floorplan-check:
+	openroad -python scripts/check_floorplan.py $(SLICE_VIEW_RESULTS)/6_final.def $(SLICE_CONFIG)
+
+# Sums of the levels' own figures
+eco2-ir-total:
+	for outline in base late; do \
+	  python3 scripts/ir_total.py --slice build/signoff/mqa_slice_eco2_$$outline/report.json \
+	    --top build/signoff/cordoba_mqa_eco2_$$outline/report.json --top-grid build/signoff/cordoba_mqa_eco2_$$outline/ir || exit 1; \
+	done
+	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_1ghz_eco2/report.json \
+	  --top build/signoff/cordoba_mqa_1ghz_eco2/report.json --top-grid build/signoff/cordoba_mqa_1ghz_eco2/ir
