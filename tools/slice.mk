@@ -17,8 +17,10 @@ LAYPNR         ?= /usr/local/bin/laypnr
 # Keep the including Makefile's default goal
 SLICE_SAVED_GOAL := $(.DEFAULT_GOAL)
 
-# RTL of the slice, macro models aside
-SLICE_RTL = $(filter-out rtl/macros/%,$(shell jq -r '.files[]' designs/mqa_slice.json))
+# RTL of the slice, macro models aside: the released RTL with engineering changes 1 and 2
+include eco/sources.mk
+SLICE_DESIGN ?= designs/mqa_slice_eco2.json
+SLICE_RTL = $(filter-out rtl/macros/%,$(shell jq -r '.files[]' $(SLICE_DESIGN)))
 
 # Slow corner libraries, LVT first, memories last
 SLICE_VT_TAGS  = LVT RVT $(if $(SLICE_GRADE),SLVT)

@@ -1,5 +1,7 @@
 # Top-level synthesis and placement
 
+include eco/sources.mk
+
 # Keep the including Makefile's default goal
 TOP_SAVED_GOAL := $(.DEFAULT_GOAL)
 
@@ -9,7 +11,8 @@ TOP_BUILD   ?= build/flow_top
 TOP_SYNTH   := $(TOP_BUILD)/synth_$(TOP_OUTLINE)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/cordoba_mqa/$(TOP_OUTLINE)
 TOP_CONFIG  := flow/cordoba_mqa/$(if $(filter late 1ghz,$(TOP_OUTLINE)),config_$(TOP_OUTLINE).mk,config.mk)
-TOP_RTL     ?= $(filter-out rtl/macros/%,$(shell jq -r ".files[]" design.json))
+TOP_DESIGN  ?= designs/cordoba_mqa_eco2.json
+TOP_RTL     ?= $(filter-out rtl/macros/%,$(shell jq -r ".files[]" $(TOP_DESIGN)))
 
 # The 1 GHz grade has constraints and SLVT cells of its own
 TOP_GRADE    := $(if $(filter 1ghz,$(TOP_OUTLINE)),_1ghz)
