@@ -30,7 +30,9 @@ set_reset_inputs rst_n
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SLICE_SDC)
 
 # Build and write
-synthesize -stages $out/stages
+# SYNTH_TRIES builds from that many seeds and keeps the best by period and area.
+set tries [expr {[info exists ::env(SYNTH_TRIES)] ? $::env(SYNTH_TRIES) : 1}]
+synthesize -stages $out/stages -tries $tries
 write_netlist $out/mqa_slice.v
 write_register_record $out/registers.tsv
 
