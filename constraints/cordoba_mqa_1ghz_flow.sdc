@@ -66,7 +66,7 @@ set_input_delay {*}$core_edge -max 470 [get_ports [concat scan_mode $core_scan_i
 set_input_delay {*}$core_edge -min 0 [get_ports [concat scan_mode $core_scan_in]]
 
 # Scan enable
-# scan_en switches only in shift, whose constraints give it 2.5 ns of the 10 ns cycle. Here it is timed against
+# scan_en switches only in shift, whose constraints time it with 2.5 ns of the 10 ns cycle. Here it is timed against
 # the core clock, so it gets no outside delay, and repair still keeps its tree to the slices short.
 set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]

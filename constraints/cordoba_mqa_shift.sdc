@@ -7,9 +7,8 @@ set_clock_uncertainty -setup 35 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
 # Test controls
-# The tester holds scan_en high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
-# scan_mode high holds the synchronizers inactive and opens every clock gate.
+# scan_mode high holds the synchronizers inactive and opens every clock gate. scan_en is left free, so that its
+# paths to the scan enables are timed with the other inputs.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port drivers and loads

@@ -6,9 +6,8 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test controls
-# The tester holds scan_en high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
-# scan_mode high holds the synchronizers inactive and opens every clock gate.
+# scan_mode high holds the synchronizers inactive and opens every clock gate. scan_en is left free, so that its
+# paths to the scan enables are timed with the other inputs.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port drivers and loads
@@ -75,3 +74,6 @@ set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# scan_en comes from the tester's pin through the top as the chains do, so it takes the same half of the period.
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

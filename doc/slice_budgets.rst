@@ -44,8 +44,10 @@ session of its own at each corner, it takes the mean clock arrival at each
 slice copy's registers, midway between early and late as the budgets are
 counted, and fails when any data input of a copy arrives less than 15 ps
 after it. The outputs, ``scan_in``, ``scan_en`` and ``scan_mode`` keep a
-minimum of 0. The chain inputs come from the tester's pins with no register
-of the top's before them, and the two controls are held by case analysis.
+minimum of 0. The chain inputs and ``scan_en`` come from the tester's pins
+with no register of the top's before them, so in ``shift`` they take half of
+the 10 ns period, as the chain outputs do. ``scan_mode`` is held by case
+analysis in both modes, and ``scan_en`` in ``func``.
 
 Scan shift
 ----------
@@ -95,7 +97,12 @@ Budgets
      - 0
      - 550
      - 5,000
-   * - ``scan_en``, ``scan_mode``
+   * - ``scan_en``
+     - in
+     - 0
+     - held at 0
+     - 5,000
+   * - ``scan_mode``
      - in
      - 
      - held at 0

@@ -477,10 +477,14 @@ typical view only, carries 10%. Figures that rest on it are estimates.
      - ``hclk``
      - 1,250
      - 1,250
-   * - ``scan_en``, ``scan_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
+   * - ``scan_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
      - ``clk``
      - 470
      - 530
+   * - ``scan_en``
+     - ``clk``
+     - 0
+     - 
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``hclk``
      - 1,250
@@ -488,8 +492,11 @@ typical view only, carries 10%. Figures that rest on it are estimates.
 
 In scan shift every data port has 2,500 ps of input or output delay, a
 quarter of the tester period. The AHB ports and chain 19 are timed against
-``hclk`` and all other ports against ``clk``. ``scan_en`` and ``scan_mode`` are
-held at 1 there.
+``hclk`` and all other ports against ``clk``. ``scan_en`` is one of the data
+ports there, so its paths to every scan enable are timed with 2,500 ps at the
+slow and fast corners. ``scan_mode`` is held at 1. In ``func`` both are held
+at 0, and the 0 ps of ``scan_en`` above is the layout flow's, which times the
+pin against the core clock so that its tree to the slices stays short.
 
 .. list-table:: Exceptions
    :header-rows: 1
@@ -623,9 +630,9 @@ slices' ``scan_en`` pins, through five to seven buffers. The flow gives
 channel and along the band takes 250 to 270 ps, and the slice view asks for
 361 ps inside the base slice and 441 ps inside the shorter late-change slice.
 The late-change outline missed by up to 46.9 ps there. The path exists only
-in the flow's constraints, since ``scan_en`` is held low in ``func`` and the
-shift clock is 10 ns, so the flow's constraints now give ``scan_en`` no
-outside delay. Timing the same placements again with that change gave
+in the flow's constraints, since ``scan_en`` is held low in ``func`` and is
+timed in ``shift`` with 2,500 ps of the 10 ns period, so the flow's
+constraints now give ``scan_en`` no outside delay. Timing the same placements again with that change gave
 +53.0 ps in the base and +6.3 ps in the late change. The next
 worst paths are the overload level (+53.0 ps in the base) and the replay
 block's refusal count (+6.3 ps in the late change), whose path runs from the
