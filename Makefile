@@ -199,3 +199,19 @@ eco2-ir-total:
 	done
 	python3 scripts/ir_total.py --slice build/signoff/mqa_slice_1ghz_eco2/report.json \
 	  --top build/signoff/cordoba_mqa_1ghz_eco2/report.json --top-grid build/signoff/cordoba_mqa_1ghz_eco2/ir
+
+# The change's bench runs on the RTL of release 1.3, where every one of them must fail
+ECO2_BEFORE_SRC := build/eco2_before/src
+ECO2_BEFORE_LOG := $(CHECK_BUILD)/bench_before.log
+.PHONY: eco2-bench-before
+eco2-bench-before:
+	$(call patched_sources,$(ECO2_BEFORE_SRC),$(ECO1_PATCHES) eco/change2_bench.patch)
+	mkdir -p $(CHECK_BUILD)
+	! $(MAKE) --no-print-directory bench-seeds BENCH_SEEDS_BUILD=$(CHECK_BUILD)/bench_before BENCH_SEEDS_TESTS="stale_dispatch stale_order" \
+	  BENCH_SEEDS="1 2" BENCH_SEEDS_RANDOM="4" BENCH_SEEDS_FILES="$(subst $(ECO2_SRC)/,$(ECO2_BEFORE_SRC)/,$(ECO2_BENCH_FILES))" \
+	  > $(ECO2_BEFORE_LOG) 2>&1
+	grep "^bench-seeds: stale_" $(ECO2_BEFORE_LOG)
+	grep "^bench-seeds: 0 of 6 runs passed" $(ECO2_BEFORE_LOG)
+	test $$(grep -c "^bench-seeds: stale_dispatch.*expected 40 of class 0" $(CHECK_BUILD)/bench_before/results.txt) -eq 3
+	test $$(grep -c "^bench-seeds: stale_order.*expected ten of class 0 and then ten of class 1" $(CHECK_BUILD)/bench_before/results.txt) -eq 3
+	@echo "eco2-bench-before: both cases fail on release 1.3 at every seed"

@@ -59,66 +59,41 @@ collect() {
 
 # Sign-off groups that need only the sources, coverage from RTL freeze on, four at a time
 # The step function counts a step's result itself, so a step run in the background is counted by collect alone.
-step eco1_sources make eco1-sources
+step eco2_sources make eco2-sources
 bench_step() {
   step_background "$1" signoff run "signoff/$2.toml" --only lock,design,bench,mutants,coverage --out "build/ci/signoff_$1"
 }
-bench_step slice_bench mqa_slice
-bench_step top_bench cordoba_mqa
-bench_step slice_1ghz_bench mqa_slice_1ghz
-bench_step top_1ghz_bench cordoba_mqa_1ghz
-collect
-bench_step slice_eco1_bench mqa_slice_eco1
-bench_step top_eco1_bench cordoba_mqa_eco1
-bench_step slice_1ghz_eco1_bench mqa_slice_1ghz_eco1
-bench_step top_1ghz_eco1_bench cordoba_mqa_1ghz_eco1
-collect
-
-# Spare configurations: they run the bench of engineering change 1 above, so only their own reading is checked here
-config_step() {
-  step_background "$1" signoff run "signoff/$2.toml" --only lock,design --out "build/ci/signoff_$1"
-}
-config_step slice_spare_config mqa_slice_spare
-config_step top_spare_config cordoba_mqa_spare
-config_step slice_1ghz_spare_config mqa_slice_1ghz_spare
-config_step top_1ghz_spare_config cordoba_mqa_1ghz_spare
+bench_step slice_bench mqa_slice_eco2
+bench_step top_bench cordoba_mqa_eco2
+bench_step slice_1ghz_bench mqa_slice_1ghz_eco2
+bench_step top_1ghz_bench cordoba_mqa_1ghz_eco2
 collect
 
 # Bench at more seeds and from random start states
-step bench_seeds make bench-seeds
+step bench_seeds make eco2-bench-seeds
+step bench_before make eco2-bench-before
 
 # Slice through placement, with its checks and equivalence
 step slice_flow make slice-ci
-step slice_early signoff run signoff/mqa_slice.toml --early build/flow_slice/orfs/results/asap7/mqa_slice/base/3_place.def --out build/ci/signoff_slice_early
+step slice_early signoff run signoff/mqa_slice_eco2.toml --early build/flow_slice/orfs/results/asap7/mqa_slice/base/3_place.def \
+  --out build/ci/signoff_slice_early
 step slice_floorplan openroad -python scripts/check_floorplan.py build/flow_slice/orfs/results/asap7/mqa_slice/base/3_place.def flow/mqa_slice/config.mk
 
 # Top on the placed slice's views
 step slice_views make slice-views SLICE_VIEW_STAGE=3_place
 step top_synth make top-synth
-step top_early signoff run signoff/cordoba_mqa.toml --early build/flow_top/synth_base/cordoba_mqa.v --out build/ci/signoff_top_early
+step top_early signoff run signoff/cordoba_mqa_eco2.toml --early build/flow_top/synth_base/cordoba_mqa.v --out build/ci/signoff_top_early
 
 # The 1 GHz grade of the base outline, in the same groups
 step slice_1ghz_flow make slice-ci SLICE_OUTLINE=1ghz
-step slice_1ghz_early signoff run signoff/mqa_slice_1ghz.toml --early build/flow_slice/orfs/results/asap7/mqa_slice/1ghz/3_place.def \
+step slice_1ghz_early signoff run signoff/mqa_slice_1ghz_eco2.toml --early build/flow_slice/orfs/results/asap7/mqa_slice/1ghz/3_place.def \
   --out build/ci/signoff_slice_1ghz_early
 step slice_1ghz_floorplan openroad -python scripts/check_floorplan.py build/flow_slice/orfs/results/asap7/mqa_slice/1ghz/3_place.def \
   flow/mqa_slice/config_1ghz.mk
 step slice_1ghz_views make slice-views SLICE_VIEW_STAGE=3_place SLICE_OUTLINE=1ghz
 step top_1ghz_synth make top-synth TOP_OUTLINE=1ghz
-step top_1ghz_early signoff run signoff/cordoba_mqa_1ghz.toml --early build/flow_top/synth_1ghz/cordoba_mqa.v \
+step top_1ghz_early signoff run signoff/cordoba_mqa_1ghz_eco2.toml --early build/flow_top/synth_1ghz/cordoba_mqa.v \
   --out build/ci/signoff_top_1ghz_early
-
-# Engineering change 1: its bench at more seeds, synthesis of the patched slice, and constraints of both levels on the synthesized netlists
-step eco1_bench_seeds make eco1-bench-seeds
-step slice_eco1_synth make eco1-slice-synth
-step slice_eco1_early signoff run signoff/mqa_slice_eco1.toml --early build/flow_slice/eco1/synth/mqa_slice.v \
-  --out build/ci/signoff_slice_eco1_early
-step top_eco1_early signoff run signoff/cordoba_mqa_eco1.toml --early build/flow_top/synth_base/cordoba_mqa.v \
-  --out build/ci/signoff_top_eco1_early
-step slice_spare_early signoff run signoff/mqa_slice_spare.toml --early build/flow_slice/eco1/synth/mqa_slice.v \
-  --out build/ci/signoff_slice_spare_early
-step top_spare_early signoff run signoff/cordoba_mqa_spare.toml --early build/flow_top/synth_base/cordoba_mqa.v \
-  --out build/ci/signoff_top_spare_early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Full rebuild, and sign-off of the spare builds
+# Full rebuild and sign-off of release 1.4
 
 cd "$(dirname "$0")/.."
 mkdir -p build/release
@@ -24,7 +24,7 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF " "$log" | sed "s/^/$name: /" || true
 }
 
-# Slice of one outline from its synthesized netlist to GDS, its views and its sign-off
+# Slice of one outline from its synthesized netlist to GDS and its views
 slice_outline() {
   local outline=$1 suffix=${1/base/}
   suffix=${suffix:+_$suffix}
@@ -37,7 +37,7 @@ slice_outline() {
   step slice${suffix}_views make slice-views SLICE_OUTLINE=$outline
 }
 
-# Top of one outline to GDS on the routed slice's views, flat timing, views and sign-off
+# Top of one outline to GDS on the routed slice's views, flat timing and views
 top_outline() {
   local outline=$1 suffix=${1/base/}
   suffix=${suffix:+_$suffix}
@@ -70,47 +70,30 @@ top_grade() {
   step top_1ghz_views make top-views TOP_OUTLINE=1ghz
 }
 
-# Engineering change 1 on the released slice of one outline, and its views
-slice_eco1() {
+# Sign-off run of one level and outline
+# SIGNOFF_RECORD_SLICE=--record or SIGNOFF_RECORD_TOP=--record in the environment records that level's figures in
+# runs/signoff.csv, for first whole runs.
+signoff_slice() {
   local outline=$1
-  step slice_${outline}_eco1 make slice-eco1-change slice-eco1-timing SLICE_OUTLINE=$outline
-  step slice_${outline}_eco1_views make slice-eco1-views SLICE_OUTLINE=$outline
-}
-
-# The released top of one outline on the changed slice, and its views
-top_eco1() {
-  local outline=$1
-  step top_${outline}_eco1 make top-eco1 TOP_OUTLINE=$outline
-  step top_${outline}_eco1_views make top-eco1-views TOP_OUTLINE=$outline
-}
-
-# Spare islands on the changed slice of one outline, its views and its sign-off
-slice_spare() {
-  local outline=$1
-  local run=(signoff/mqa_slice_spare.toml -D outline=$outline --out build/signoff/mqa_slice_spare_$outline)
+  local run=(signoff/mqa_slice_eco2.toml -D outline=$outline --out build/signoff/mqa_slice_eco2_$outline)
   if [ "$outline" = 1ghz ]; then
-    run=(signoff/mqa_slice_1ghz_spare.toml --out build/signoff/mqa_slice_1ghz_spare)
+    run=(signoff/mqa_slice_1ghz_eco2.toml --out build/signoff/mqa_slice_1ghz_eco2)
   fi
-  step slice_${outline}_spare make slice-spare SLICE_OUTLINE=$outline
-  step slice_${outline}_spare_views make slice-spare-views SLICE_OUTLINE=$outline
-  step slice_${outline}_spare_signoff signoff run "${run[@]}" -j 6 $SIGNOFF_RECORD_SLICE
+  step slice_${outline}_signoff signoff run "${run[@]}" -j 6 $SIGNOFF_RECORD_SLICE
 }
 
-# Spare islands on the changed top of one outline, merged with the spare slice, flat timing, views and sign-off
-top_spare() {
+signoff_top() {
   local outline=$1
-  local run=(signoff/cordoba_mqa_spare.toml -D outline=$outline --out build/signoff/cordoba_mqa_spare_$outline)
+  local run=(signoff/cordoba_mqa_eco2.toml -D outline=$outline --out build/signoff/cordoba_mqa_eco2_$outline)
   if [ "$outline" = 1ghz ]; then
-    run=(signoff/cordoba_mqa_1ghz_spare.toml --out build/signoff/cordoba_mqa_1ghz_spare)
+    run=(signoff/cordoba_mqa_1ghz_eco2.toml --out build/signoff/cordoba_mqa_1ghz_eco2)
   fi
-  step top_${outline}_spare make top-spare TOP_OUTLINE=$outline
-  step top_${outline}_spare_flat make top-spare-flat TOP_OUTLINE=$outline
-  step top_${outline}_spare_views make top-spare-views TOP_OUTLINE=$outline
-  step top_${outline}_spare_signoff signoff run "${run[@]}" -j 6 $SIGNOFF_RECORD_TOP
+  step top_${outline}_signoff signoff run "${run[@]}" -j 6 $SIGNOFF_RECORD_TOP
 }
 
 # Both outlines and the grade side by side, each level after the one below it
 # The released outlines share the slice's synthesis, so it runs first.
+step eco2_sources make eco2-sources
 step slice_synth make slice-synth
 slice_outline base > build/release/outline_base.out 2>&1 &
 slice_outline late > build/release/outline_late.out 2>&1 &
@@ -122,39 +105,29 @@ top_grade >> build/release/outline_1ghz.out 2>&1 &
 wait
 cat build/release/outline_base.out build/release/outline_late.out build/release/outline_1ghz.out
 
-# Engineering change 1 on the three released builds, side by side, after the patched sources and the syntheses
-# that they share
-step eco1_sources make eco1-sources
-step eco1_synth make eco1-slice-synth eco1-cone
-step eco1_synth_1ghz make eco1-slice-synth SLICE_OUTLINE=1ghz
+# Sign-off of the three slices side by side, then of the three tops
 for outline in base late 1ghz; do
-  { slice_eco1 $outline; top_eco1 $outline; } > build/release/eco1_$outline.out 2>&1 &
+  signoff_slice $outline > build/release/signoff_slice_$outline.out 2>&1 &
 done
 wait
-cat build/release/eco1_base.out build/release/eco1_late.out build/release/eco1_1ghz.out
-
-# Spare islands on the three changed builds, side by side, with their sign-off runs
-# SIGNOFF_RECORD_SLICE=--record or SIGNOFF_RECORD_TOP=--record in the environment records that level's figures in
-# runs/signoff.csv, for first whole runs.
 for outline in base late 1ghz; do
-  { slice_spare $outline; top_spare $outline; } > build/release/spare_$outline.out 2>&1 &
+  signoff_top $outline > build/release/signoff_top_$outline.out 2>&1 &
 done
 wait
-cat build/release/spare_base.out build/release/spare_late.out build/release/spare_1ghz.out
+cat build/release/signoff_{slice,top}_{base,late,1ghz}.out
 
-# Own checks of the spare builds, whose function is that of engineering change 1
-step spare_pin_table make spare-pin-table
-step four_state_reset make eco1-four-state-reset
-step bench_seeds make eco1-bench-seeds
+# Own checks
+step pin_table make pin-table
+step four_state_reset make eco2-four-state-reset
+step bench_seeds make eco2-bench-seeds
+step bench_before make eco2-bench-before
 for outline in base late 1ghz; do
-  step spare_checks_$outline make spare-checks CHECK_OUTLINE=$outline
-  step spare_floorplan_$outline make spare-floorplan-check SLICE_OUTLINE=$outline
-  step spare_reach_$outline make spare-reach SLICE_OUTLINE=$outline
+  step own_checks_$outline make eco2-checks CHECK_OUTLINE=$outline
+  step floorplan_$outline make eco2-floorplan-check SLICE_OUTLINE=$outline
 done
-step spare_reach_bad make spare-reach-bad
-step spare_checks_bad make spare-checks-bad
-step spare_images make spare-images
-step spare_ir_total make spare-ir-total
+step late_eq make late-eq
+step checks_bad make checks-bad
+step ir_total make eco2-ir-total
 
 failures=$(awk '$2 == "FAIL" { print $1 }' "$results" | tr '\n' ' ')
 passed=$(grep -c " PASS$" "$results")
