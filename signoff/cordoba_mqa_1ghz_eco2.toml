@@ -71,8 +71,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
-modes = ["func"]
-reason = "both reset pins are asynchronous and pass two-flop synchronizers in each domain"
+modes = ["func", "shift"]
+reason = "both reset pins are asynchronous and pass two-flop synchronizers in each domain; shift is searched now that scan_en is timed there, and the same synchronizers stand"
 
 # Register crossing between hclk and clk
 [[crossing]]
