@@ -203,6 +203,21 @@ mqa_slice_1ghz_eco1,setup_slack_ns,0.054796
 mqa_slice_1ghz_eco1,synth_cells,19903
 mqa_slice_1ghz_eco1,timed_endpoints,26610
 mqa_slice_1ghz_eco1,wire_length_um,256670
+mqa_slice_1ghz_eco2,bench_egress_updates_per_cycle,1
+mqa_slice_1ghz_eco2,bench_entry_to_egress_cycles,9
+mqa_slice_1ghz_eco2,bench_single_port_updates_per_cycle,1
+mqa_slice_1ghz_eco2,cell_area_um2,3977.19
+mqa_slice_1ghz_eco2,core_area_um2,20802.3
+mqa_slice_1ghz_eco2,die_area_um2,21450
+mqa_slice_1ghz_eco2,excepted_endpoints,0
+mqa_slice_1ghz_eco2,exceptions,3
+mqa_slice_1ghz_eco2,hold_slack_ns,0.010217
+mqa_slice_1ghz_eco2,period_ns,1
+mqa_slice_1ghz_eco2,power_mw,56.4531
+mqa_slice_1ghz_eco2,setup_slack_ns,0.062618
+mqa_slice_1ghz_eco2,synth_cells,19591
+mqa_slice_1ghz_eco2,timed_endpoints,32662
+mqa_slice_1ghz_eco2,wire_length_um,256612
 mqa_slice_1ghz_spare,bench_egress_updates_per_cycle,1
 mqa_slice_1ghz_spare,bench_entry_to_egress_cycles,9
 mqa_slice_1ghz_spare,bench_single_port_updates_per_cycle,1
@@ -248,6 +263,36 @@ mqa_slice_eco1-late,setup_slack_ns,0.058501
 mqa_slice_eco1-late,synth_cells,19635
 mqa_slice_eco1-late,timed_endpoints,26610
 mqa_slice_eco1-late,wire_length_um,255996
+mqa_slice_eco2-base,bench_egress_updates_per_cycle,1
+mqa_slice_eco2-base,bench_entry_to_egress_cycles,9
+mqa_slice_eco2-base,bench_single_port_updates_per_cycle,1
+mqa_slice_eco2-base,cell_area_um2,3967.2
+mqa_slice_eco2-base,core_area_um2,20802.3
+mqa_slice_eco2-base,die_area_um2,21450
+mqa_slice_eco2-base,excepted_endpoints,0
+mqa_slice_eco2-base,exceptions,3
+mqa_slice_eco2-base,hold_slack_ns,0.006459
+mqa_slice_eco2-base,period_ns,1.176
+mqa_slice_eco2-base,power_mw,50.9787
+mqa_slice_eco2-base,setup_slack_ns,0.107985
+mqa_slice_eco2-base,synth_cells,19454
+mqa_slice_eco2-base,timed_endpoints,32662
+mqa_slice_eco2-base,wire_length_um,250923
+mqa_slice_eco2-late,bench_egress_updates_per_cycle,1
+mqa_slice_eco2-late,bench_entry_to_egress_cycles,9
+mqa_slice_eco2-late,bench_single_port_updates_per_cycle,1
+mqa_slice_eco2-late,cell_area_um2,4051.2
+mqa_slice_eco2-late,core_area_um2,19549.2
+mqa_slice_eco2-late,die_area_um2,20182.3
+mqa_slice_eco2-late,excepted_endpoints,0
+mqa_slice_eco2-late,exceptions,3
+mqa_slice_eco2-late,hold_slack_ns,0.009686
+mqa_slice_eco2-late,period_ns,1.176
+mqa_slice_eco2-late,power_mw,51.1739
+mqa_slice_eco2-late,setup_slack_ns,0.054221
+mqa_slice_eco2-late,synth_cells,19454
+mqa_slice_eco2-late,timed_endpoints,32662
+mqa_slice_eco2-late,wire_length_um,266500
 mqa_slice_spare-base,bench_egress_updates_per_cycle,1
 mqa_slice_spare-base,bench_entry_to_egress_cycles,9
 mqa_slice_spare-base,bench_single_port_updates_per_cycle,1
