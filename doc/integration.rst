@@ -1198,6 +1198,84 @@ A metal-only change on release 1.3 follows these rules:
   different clock gates needs hold delay in shift, which a metal-only change
   cannot add.
 
+Engineering change 2 (release 1.4)
+----------------------------------
+
+Release 1.4 mends the stale rule of the specification's Overload and
+shedding section: a head that is stale is shed in the cycle in which it is
+picked, also right after a pop of its class, and the lowest stale class
+goes first. Releases 1.0 to 1.3 judged a new head fresh for one cycle after
+each pop of its class, so under overload they dispatched stale quotes while
+credit lasted and could shed a higher class first. The change needed four
+more age compares in each slice, which no spare island can carry, so both
+levels of all three builds were laid out again from the patched RTL (run
+033). You take every view of each build anew, from
+``build/flow_slice/views_OUTLINE`` and ``build/flow_top/views_OUTLINE`` as
+for release 1.1, and keep the chip's floorplan.
+
+What changes at the chip:
+
+* the function of the stale rule, as above; nothing else at the pins;
+* every view: GDS, LEF contents inside the outline, Liberty, netlist, SPEF
+  and constraints of both levels;
+* the shift constraints of the block (``cordoba_mqa_shift.sdc``), which time
+  ``scan_en`` with 2,500 ps of the 10 ns period like the other core inputs,
+  where release 1.3 held it at 1, so your scan-shift timing of the chip
+  should time the scan enable tree to the block's pin;
+* spare cells: release 1.4 has none, so a later change to it needs base
+  layers (the plan's spare section gives the utilization figures);
+* scan chains: the slice's four chains hold 1,513 flops each, the top's own
+  chains 16 to 18 hold 2,391, 2,392 and 2,392 and chain 19 holds 101, in
+  every build (``make eco2-checks``).
+
+What stays as released: the die, every pin on the same layer and at the same
+place (the pin table of `Pins`_ comes out unchanged from the new abstracts,
+and ``make pin-table`` holds the grade's to the base outline's), the routing
+layers, the 46 reserved M7 groups, the bumps and supply points, the clocks,
+the resets and their sequence, and the grade as a drop-in for the base
+outline.
+
+.. list-table:: Figures of release 1.4 (run 033), with release 1.3 in brackets
+   :header-rows: 1
+
+   * - Figure
+     - Base outline
+     - Late change
+     - 1 GHz grade
+   * - Setup slack at SS, slice, top and flat (ps)
+     - +108.0, +101.6, +64.4 (+48.3, +101.8, +18.8)
+     - +54.2, +124.5, +46.8 (+58.3, +119.5, +38.2)
+     - +62.6, +45.2, +4.3 (+54.8, +88.0, +37.5)
+   * - Hold slack, slice, top and flat (ps)
+     - +6.5, +7.3, +8.2 (+10.7, +11.6, +9.5)
+     - +9.7, +9.9, +9.5 (+4.3, +14.3, +13.3)
+     - +10.2, +9.7, +0.8 (+8.5, +5.1, +8.8)
+   * - ``scan_en`` in ``shift``, setup at the slice and top, hold at the slice (ps)
+     - +4,473, +5,651, +48.9
+     - +4,498, +6,414, +34.0
+     - +4,548, +6,506, +37.8
+   * - Power of the workload (TT), slice and top (mW)
+     - 50.98 and 227.3
+     - 51.17 and 228.2
+     - 56.45 and 250.7
+   * - Slice utilization
+     - 52.07%
+     - 55.82%
+     - 52.12%
+   * - Static drop, VDD and VSS (``make eco2-ir-total``)
+     - 1.45% and 1.51%
+     - 1.72% and 1.55%
+     - 1.68% and 1.61%
+
+The grade's flat margins are thin. Its setup runs from an egress register,
+clocked about 90 ps after the mean behind its own gate, through a hold
+buffer to ``egress_data[0]``, and its hold from ``entry1_data[108]`` to the
+west register. The grade top's Liberty view gives ``ahb_hresp`` a minimum
+clock-to-output 13.3 ps below flat timing, over the view check's 10 ps. The
+port is driven through a timing buffer and 118 um of wire up the channel,
+and the view's figure is the earlier one, so it errs toward hold at the
+chip.
+
 Refreshing the figures
 ----------------------
 

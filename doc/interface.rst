@@ -712,9 +712,12 @@ Releases
 --------
 
 Every build of a release has the same function, so the 1 GHz grade stays a
-drop-in for the base outline. The crossed-quote reject (engineering change 1)
-is the only change of function between releases. Release 1.3 adds spare
-cells for later changes and keeps the function of 1.2.
+drop-in for the base outline. Engineering change 1 (the crossed-quote reject)
+and engineering change 2 (the stale rule of Overload and shedding, which
+releases 1.0 to 1.3 missed for a new head in the cycle after a pop of its
+class) are the only changes of function between releases. Release 1.3 adds
+spare cells for later changes and keeps the function of 1.2. Release 1.4 is
+a new layout of both levels, without spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -722,15 +725,24 @@ cells for later changes and keeps the function of 1.2.
    * - Release
      - Builds
      - Crossed-quote reject
+     - Stale heads
    * - 1.0
      - base and late outline at 850 MHz
      - no: notice kinds 1 to 3 only, a crossed entry is admitted
+     - a new head is never stale in the cycle after a pop of its class
    * - 1.1
      - 1.0, and the 1 GHz grade of the base outline
      - no
+     - as 1.0
    * - 1.2
      - the three builds of 1.1, each changed by an ECO
      - yes: notice kind 0
+     - as 1.0
    * - 1.3
      - the three builds of 1.2 with spare cells in their base layers
      - yes, as 1.2
+     - as 1.0
+   * - 1.4
+     - the three builds laid out anew, without spare cells
+     - yes, as 1.2
+     - as specified

@@ -284,8 +284,9 @@ Clocks, resets and modes
 
 Timing is closed at SS (0.63 V, 100 C) with 5% OCV and at FF for hold, with
 35 ps of setup and 8 ps of hold uncertainty. The mode ``func`` has
-``scan_en`` and ``scan_mode`` low. The mode ``shift`` has both high and both
-clocks from the tester at 10 ns, and ``scan_mode`` holds the synchronizer
+``scan_en`` and ``scan_mode`` low. The mode ``shift`` has ``scan_mode`` high,
+``scan_en`` timed as a data input, and both clocks from the tester at 10 ns,
+and ``scan_mode`` holds the synchronizer
 outputs inactive and opens every clock gate through its test enable.
 
 The base outline has a 1 GHz grade, in which ``clk`` runs at 1.000 ns. It
@@ -825,6 +826,14 @@ Releases 1.0 to 1.2 hold no spare cells, so any later change of function
 needs new base layers. Release 1.3 has the function of release 1.2 and adds
 islands of spare cells at both levels of each build, so that a small change
 of this stepping can be made in metal and vias alone.
+
+Release 1.4 is a new layout of both levels for engineering change 2, whose
+four age compares are far beyond this class of change, and it holds no
+spare cells. With that change the routed base slice fills 52.07% of its core
+and the grade's 52.12%, and the islands below (42.5 um² a slice) would take
+them to 52.28% and 52.31%, over the 52.2% bound. The outline cannot grow
+either, because the pin band that both outlines share ends at the base
+slice's edge. A later change to release 1.4 therefore needs base layers.
 
 Class of change
 ^^^^^^^^^^^^^^^

@@ -933,3 +933,66 @@ The project's own checks of the layout read the spares as follows.
 DEF and SPEF. The scan flush, the clock check and the flat budget check each
 fail on it, where their release 1.3 versions had passed the same input
 (run 032).
+
+Engineering change 2
+--------------------
+
+Release 1.4 mends the stale flags of the dispatcher. A head of a class below
+the overload level is stale when its age is greater than that class's
+``STALE_AGE`` (specification, Overload and shedding), and the pick must see
+that of the head that it picks in the same cycle. Release 1.3 built the flag
+a cycle ahead from the head that the class held, and cleared it whenever the
+head changed, so a new head was never stale in the cycle after a pop of its
+class. Two runs of the change's bench patch (``eco/change2_bench.patch``)
+show it from the pins. Each runs on all four slices in turn, each slice from
+a core reset of 20 cycles, so that the link starts with no egress credit.
+The seed changes only the payloads and the phase of ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Run
+     - What it does and checks
+     - Specification
+   * - ``stale_dispatch``
+     - Seven class 3 entries fill the slice's merger buffer, then 40 class 0
+       entries with distinct slots follow, one a cycle, with
+       ``OVERLOAD_HIGH`` at 0xFFFF and ``STALE_AGE[0]`` at 5.
+       ``QUEUE_DEPTH`` must read 40 and 0 for classes 0 and 3. Twenty
+       cycles after the last entry is queued, level 1 is forced, and
+       ``credit_return`` pulses for 64 cycles and then returns one credit a
+       word. Exactly 40 class 0 shed notices and no other shed must follow,
+       no class 0 word may leave at egress, the seven class 3 words must
+       leave, and every slot must leave exactly once.
+     - Overload and shedding, Credits
+   * - ``stale_order``
+     - With no credit, seven class 3 words fill the merger buffer,
+       ``STALE_AGE`` is 10 for every class and ``OVERLOAD_HIGH`` 0xFFFF, and
+       20 entries alternate between classes 0 and 1. Forty cycles after the
+       last one is taken, level 2 is forced. The shed notices must name the
+       classes in the order of ten 0s and then ten 1s, and only the class 3
+       words may leave at egress once seven credits are returned.
+     - Overload and shedding
+
+Both runs end with the reference model's reconcile and the counter compare.
+The reference model itself does not see the fault, since it checks only that
+a shed head was stale and below the level. The two runs join the seven runs
+of engineering change 1 in the second bench of the sign-off configurations
+of release 1.4 (``[[extra_bench]]``), so the mutant and coverage checks run
+them and a release run leaves them out. ``make eco2-bench-seeds`` runs all
+21 runs at eight seeds each on the patched sources.
+
+``make eco2-bench-before`` applies the bench patch to the RTL of release 1.3
+and runs both at seeds 1 and 2 and from a random start state. All six runs
+must fail with the faults above, and they do: ``stale_dispatch`` gets 6 or 7
+sheds and then sends the other class 0 words at egress, and
+``stale_order`` sheds the classes in the order 0, 1, 0, 1 and so on.
+
+On the patched RTL the twelve released runs pass in the sign-off bench
+check and the nine runs of both changes in its mutant check, at both levels
+and in every build (run 033). Coverage is 99.1% of lines and 99.3% of
+branches at the slice level and 100% of both at the top. The mutation check
+catches 30 of 30 at the slice level and 29 of 30 at the top, where the
+survivor is again mutant 9, the notice-unit mutant described above.
+``make eco2-bench-seeds`` passed all 168 runs.

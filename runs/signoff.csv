@@ -63,6 +63,22 @@ cordoba_mqa_1ghz_eco1,setup_slack_ns,0.087754
 cordoba_mqa_1ghz_eco1,synth_cells,15476
 cordoba_mqa_1ghz_eco1,timed_endpoints,32828
 cordoba_mqa_1ghz_eco1,wire_length_um,511206
+cordoba_mqa_1ghz_eco2,bench_egress_updates_per_cycle,1
+cordoba_mqa_1ghz_eco2,bench_entry_to_egress_cycles,9
+cordoba_mqa_1ghz_eco2,bench_single_port_updates_per_cycle,1
+cordoba_mqa_1ghz_eco2,cell_area_um2,4144.7
+cordoba_mqa_1ghz_eco2,core_area_um2,123074
+cordoba_mqa_1ghz_eco2,die_area_um2,124524
+cordoba_mqa_1ghz_eco2,excepted_endpoints,530
+cordoba_mqa_1ghz_eco2,exceptions,16
+cordoba_mqa_1ghz_eco2,hold_slack_ns,0.00971
+cordoba_mqa_1ghz_eco2,max_delays_ns,13.5
+cordoba_mqa_1ghz_eco2,period_ns,1
+cordoba_mqa_1ghz_eco2,power_mw,250.655
+cordoba_mqa_1ghz_eco2,setup_slack_ns,0.045203
+cordoba_mqa_1ghz_eco2,synth_cells,15608
+cordoba_mqa_1ghz_eco2,timed_endpoints,40108
+cordoba_mqa_1ghz_eco2,wire_length_um,503080
 cordoba_mqa_1ghz_spare,bench_egress_updates_per_cycle,1
 cordoba_mqa_1ghz_spare,bench_entry_to_egress_cycles,9
 cordoba_mqa_1ghz_spare,bench_single_port_updates_per_cycle,1
@@ -111,6 +127,38 @@ cordoba_mqa_eco1-late,setup_slack_ns,0.119545
 cordoba_mqa_eco1-late,synth_cells,15580
 cordoba_mqa_eco1-late,timed_endpoints,32828
 cordoba_mqa_eco1-late,wire_length_um,504428
+cordoba_mqa_eco2-base,bench_egress_updates_per_cycle,1
+cordoba_mqa_eco2-base,bench_entry_to_egress_cycles,9
+cordoba_mqa_eco2-base,bench_single_port_updates_per_cycle,1
+cordoba_mqa_eco2-base,cell_area_um2,4476.66
+cordoba_mqa_eco2-base,core_area_um2,123074
+cordoba_mqa_eco2-base,die_area_um2,124524
+cordoba_mqa_eco2-base,excepted_endpoints,530
+cordoba_mqa_eco2-base,exceptions,16
+cordoba_mqa_eco2-base,hold_slack_ns,0.00731
+cordoba_mqa_eco2-base,max_delays_ns,13.676
+cordoba_mqa_eco2-base,period_ns,1.176
+cordoba_mqa_eco2-base,power_mw,227.259
+cordoba_mqa_eco2-base,setup_slack_ns,0.101565
+cordoba_mqa_eco2-base,synth_cells,16425
+cordoba_mqa_eco2-base,timed_endpoints,40108
+cordoba_mqa_eco2-base,wire_length_um,513487
+cordoba_mqa_eco2-late,bench_egress_updates_per_cycle,1
+cordoba_mqa_eco2-late,bench_entry_to_egress_cycles,9
+cordoba_mqa_eco2-late,bench_single_port_updates_per_cycle,1
+cordoba_mqa_eco2-late,cell_area_um2,4459.69
+cordoba_mqa_eco2-late,core_area_um2,115636
+cordoba_mqa_eco2-late,die_area_um2,117055
+cordoba_mqa_eco2-late,excepted_endpoints,530
+cordoba_mqa_eco2-late,exceptions,16
+cordoba_mqa_eco2-late,hold_slack_ns,0.009921
+cordoba_mqa_eco2-late,max_delays_ns,13.676
+cordoba_mqa_eco2-late,period_ns,1.176
+cordoba_mqa_eco2-late,power_mw,228.164
+cordoba_mqa_eco2-late,setup_slack_ns,0.124534
+cordoba_mqa_eco2-late,synth_cells,16357
+cordoba_mqa_eco2-late,timed_endpoints,40108
+cordoba_mqa_eco2-late,wire_length_um,505882
 cordoba_mqa_spare-base,bench_egress_updates_per_cycle,1
 cordoba_mqa_spare-base,bench_entry_to_egress_cycles,9
 cordoba_mqa_spare-base,bench_single_port_updates_per_cycle,1
