@@ -509,3 +509,14 @@ that decided something is named in the first column.
      - 0
      - as run 031
      - landing check 32 of 32 in 20 min at 1.2 GB; ir as in every ``tool:`` row; spare exemptions by name with a bad input; clean ``make signoff`` of ``f7d3c2f`` 84 of 84
+   * - `033 <033_release_1_4.rst>`_
+     - 2026-12-28
+     - both levels of the three builds, laid out anew from the RTL of engineering changes 1 and 2
+     - whole sign-off of every level, own checks, clean ``make signoff``
+     - slice +108.0 / +54.2 / +62.6, top +101.6 / +124.5 / +45.2, flat +64.4 / +46.8 / +4.3
+     - 0
+     - slice +6.5 / +9.7 / +10.2, top +7.3 / +9.9 / +9.7, flat +8.2 / +9.5 / +0.8
+     - 0
+     - 0
+     - 52.07% / 55.82% / 52.12%, no spare islands
+     - release 1.4; slices SIGNOFF PASS, tops open on ir (``tool:``); ``scan_en`` timed in shift; grade top view 13.3 ps off flat
