@@ -80,6 +80,11 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
+# Apply the model's own timing settings, where the flow gives them
+if {[info exists ::env(VIEW_MODEL_TCL)]} {
+  source $::env(VIEW_MODEL_TCL)
+}
+
 # Write one corner's model
 write_timing_model -library_name cordoba_mqa_$view -cell_name cordoba_mqa $out_dir/cordoba_mqa_$view.lib
 puts "views: wrote $out_dir/cordoba_mqa_$view.lib"
