@@ -146,7 +146,7 @@ top-eco1-merge:
 TOP_VIEWS := $(TOP_BUILD)/views_$(TOP_OUTLINE)
 top_corner_libs = $(call FLAT_CORNER_LIBS,$(1)) $(TOP_SLICE_VIEWS)/mqa_slice_$(2).lib
 top_view = VIEW=$(1) VIEW_DIR=$(or $(5),$(TOP_VIEWS)) VIEW_LIBS="$(call top_corner_libs,$(2),$(3))" RESULTS_DIR=$(TOP_FINAL) \
-  SDC_FILE=$(abspath $(or $(4),$(TOP_SDC))) $(LAYPNR) -threads $(TOP_THREADS) -exit flow/cordoba_mqa/write_views.tcl \
+  SDC_FILE=$(abspath $(or $(4),$(TOP_SDC))) VIEW_MODEL_TCL=$(abspath tools/view_model.tcl) $(LAYPNR) -threads $(TOP_THREADS) -exit flow/cordoba_mqa/write_views.tcl \
   > $(or $(5),$(TOP_VIEWS))/$(1).log 2>&1 || { tail -20 $(or $(5),$(TOP_VIEWS))/$(1).log; exit 1; }
 TOP_VIEW_FILES = cordoba_mqa.lef cordoba_mqa_slow.lib cordoba_mqa_typical.lib cordoba_mqa_fast.lib cordoba_mqa_func.sdc \
   cordoba_mqa_shift.sdc 6_final.gds 6_final.v 6_final.spef
