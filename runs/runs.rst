@@ -520,3 +520,14 @@ that decided something is named in the first column.
      - 0
      - 52.07% / 55.82% / 52.12%, no spare islands
      - release 1.4; slices SIGNOFF PASS, tops open on ir (``tool:``); ``scan_en`` timed in shift; grade top view 13.3 ps off flat
+   * - `034 <034_grade_top_view.rst>`_
+     - 2026-12-28
+     - the tops' Liberty views of the three builds, written again from the layouts of release 1.4
+     - views and view check, clean ``make signoff``
+     - as run 033
+     - 0
+     - as run 033
+     - 0
+     - 0
+     - as run 033
+     - release 1.4.1; view error from gates whose inputs the model took as switching together; views pass at +6.38 / +5.74 / +6.36 ps; clean ``make signoff`` 52 of 52
