@@ -110,8 +110,8 @@ Checks of the views
      - The top's sign-off runs (``macros``: pins of the LEF, Liberty and
        model agree, supply pins reach the grid; ``levels``: the slice passed
        its own run on the same GDS and RTL; ``corners``)
-     - pass in both outlines, on views equal byte for byte to those that
-       ``slice-views`` writes from the same layouts
+     - pass in all three builds, on views equal byte for byte to those
+       that ``slice-views`` writes from the same layouts
    * - Top GDS
      - The top's sign-off runs (``drc`` and ``lvs``: every wire, via and
        pin of the database is in the GDS), and ``scripts/check_views.py``
@@ -124,26 +124,33 @@ Checks of the views
    * - Liberty of both levels
      - ``scripts/check_views.py``: the fast view's clock-to-output against
        the slow one's, per output
-     - top fast at most 0.59 (base) and 0.61 (late) of slow, slice 0.57
-       in both
+     - top fast at most 0.60 (base), 0.60 (late) and 0.62 (grade) of slow,
+       slice 0.55, 0.56 and 0.58
    * - Top Liberty
      - ``make liberty-flat``: every setup, hold and clock-to-output arc of
        the top's ports against flat timing of the same ports with every
        slice copy's netlist and parasitics
-     - largest difference +4.97 ps slow and +1.49 ps fast (base), +3.14 ps
-       slow and +2.51 ps fast (late), within the limit of 10 ps
+     - largest difference +6.38 ps slow and +2.90 ps fast (base), +5.74 ps
+       and +2.71 ps (late), +6.36 ps and +1.91 ps (grade), within the limit
+       of 10 ps
 
 ``make liberty-flat`` reads each view at zero slew at the clock and data
 ports and at the constraints' 4 fF output load, gives its delay arcs the 5%
 derate, and compares 2,472 arcs at each corner (733 setup, 733 hold and
 1,006 clock-to-output arcs). The limit of 10 ps lies below the 25 ps that a
-clock port's driver counted into every arc would add. The largest
-differences are at the latest clock-to-output of ``entry3_ready`` (base,
-slow), which passes through a slice, and at the setup of ``scan_in[4]``
-into ``u_slice1`` (late). The per-arc tables are in
-``build/flow_top/liberty_flat_OUTLINE/*_compared.tsv``.
+clock port's driver counted into every arc would add. The per-arc tables are
+in ``build/flow_top/liberty_flat_OUTLINE/*_compared.tsv``.
 
-.. list-table:: Clock-to-output of the views at zero clock slew and no outside load, over all outputs of ``clk`` (ps, ``check_views.py``)
+The top's timing views time the inputs of each gate one by one, as the
+sign-off timer does. The largest differences, at the earliest
+clock-to-output of ``ahb_hresp`` and ``ahb_hreadyout``, are where the
+router's own flat timing takes one register's signal into two inputs of a
+gate as switching together and runs up to 6.4 ps early. Against flat timing
+in OpenSTA the slow views agree within 3.45 ps (base), 4.10 ps (late) and
+4.69 ps (grade) (run 034). Note that a gate whose inputs switch in the same
+instant can be faster than both the views and flat timing.
+
+.. list-table:: Clock-to-output of the views of release 1.4.1 at zero clock slew and no outside load, over the 468 clocked outputs of the top and 281 of the slice (ps, ``check_views.py``)
    :header-rows: 1
 
    * - View
@@ -151,21 +158,29 @@ into ``u_slice1`` (late). The per-arc tables are in
      - Typical
      - Fast
    * - top, base
-     - 518.4 to 728.2
-     - 381.4 to 525.7
-     - 303.9 to 419.0
+     - 523.3 to 773.0
+     - 385.5 to 562.5
+     - 307.6 to 449.2
    * - top, late change
-     - 492.5 to 723.0
-     - 356.6 to 534.2
-     - 281.1 to 429.4
+     - 517.0 to 745.4
+     - 380.4 to 536.5
+     - 303.7 to 420.8
+   * - top, 1 GHz grade
+     - 538.3 to 718.2
+     - 394.6 to 530.9
+     - 313.1 to 425.3
    * - slice, base
-     - 337.8 to 522.7
-     - 242.1 to 361.3
-     - 189.1 to 271.1
+     - 335.5 to 518.1
+     - 235.1 to 354.3
+     - 179.0 to 265.0
    * - slice, late change
-     - 323.7 to 462.7
-     - 228.3 to 333.2
-     - 175.9 to 262.4
+     - 349.6 to 531.3
+     - 248.3 to 367.5
+     - 190.2 to 274.8
+   * - slice, 1 GHz grade
+     - 307.5 to 537.0
+     - 225.5 to 374.8
+     - 179.3 to 283.8
 
 Outlines
 --------
@@ -1270,11 +1285,9 @@ outline.
 The grade's flat margins are thin. Its setup runs from an egress register,
 clocked about 90 ps after the mean behind its own gate, through a hold
 buffer to ``egress_data[0]``, and its hold from ``entry1_data[108]`` to the
-west register. The grade top's Liberty view gives ``ahb_hresp`` a minimum
-clock-to-output 13.3 ps below flat timing, over the view check's 10 ps. The
-port is driven through a timing buffer and 118 um of wire up the channel,
-and the view's figure is the earlier one, so it errs toward hold at the
-chip.
+west register. The tops' Liberty views of release 1.4.1 replace those of
+release 1.4, whose grade view failed the view check at ``ahb_hresp``
+(`Checks of the views`_). Everything else of release 1.4 stands.
 
 Refreshing the figures
 ----------------------
