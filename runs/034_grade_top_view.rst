@@ -194,3 +194,6 @@ The ir items read 3.27% and 2.86% (base), 3.95% and 3.02% (late) and
 3.62% and 3.16% (grade) at a slice's node, as in run 033, and
 ``make eco2-ir-total`` passed. Excerpts are in
 ``signoff/reports/*_clean141.txt``. No ``--release`` run was made.
+
+The landing check on a clean clone of ``b13e0a0`` with an empty home folder
+passed 19 of 19 steps in 20 minutes.
